@@ -154,10 +154,13 @@ $(FLC_BUILD)/10_eco.odb: $(FLC_BUILD)/eco.stamp
 FLC_GDS_FILES := $(PLATFORM_HOME)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_HOME)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 $(FLC_BUILD)/finish.stamp: $(FLC_BUILD)/10_eco.odb FORCE
-	$(call content_stamp,$< flow/scripts/finish.tcl $(REPORT_SCRIPTS) $(FLC_FUNC_SDC) $(FLC_SHIFT_SDC),THREADS=$(THREADS) $(FLC_FILL_CELLS) $(FLC_GDS_FILES))
+	$(call content_stamp,$< flow/scripts/finish.tcl flow/scripts/report_shift.tcl $(REPORT_SCRIPTS) $(FLC_FUNC_SDC) $(FLC_SHIFT_SDC),THREADS=$(THREADS) $(FLC_FILL_CELLS) $(FLC_GDS_FILES))
 
 $(FLC_BUILD)/final.odb: $(FLC_BUILD)/finish.stamp
 	$(call run_stage,flow/scripts/finish.tcl,finish)
+	$(OPENROAD_RUN) flow/scripts/report_shift.tcl > $(FLC_BUILD)/logs/finish_shift.log 2>&1 \
+	    || { tail -n 20 $(FLC_BUILD)/logs/finish_shift.log; rm -f $@; exit 1; }
+	grep '^shift:' $(FLC_BUILD)/logs/finish_shift.log
 
 $(FLC_BUILD)/final.gds: $(FLC_BUILD)/final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_HOME)/KLayout/asap7.lyt \

@@ -7,6 +7,44 @@ set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(FLC_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# Put the macro pins on the M4 tracks
+# The up row stands on the core's south edge, where its M4 pins fall half a
+# track pitch off the M4 tracks, and the detailed router finds no way into
+# them (DRT-0255). Such a macro moves up to the next track, and the vias
+# from its M4 supply rails to the M5 straps move with it.
+set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+foreach pin [get_pins u_*_shadow_buffer.u_*.u_macro/clk] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    set pin_y [[[sta::sta_to_db_pin $pin] getBBox] yCenter]
+    set track [lsearch -inline -integer -sorted -bisect $m4_tracks $pin_y]
+    if {$track == $pin_y} continue
+    set shift [expr {[lindex $m4_tracks [expr {[lsearch -integer -sorted -bisect $m4_tracks $pin_y] + 1}]] - $pin_y}]
+    set box [$inst getBBox]
+    set moved 0
+    foreach net {VDD VSS} {
+        foreach wire [[$block findNet $net] getSWires] {
+            foreach via [$wire getWires] {
+                if {![$via isVia]} continue
+                lassign [$via getViaXY] x y
+                if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+                set definition [expr {[$via getTechVia] ne "NULL" ? [$via getTechVia] : [$via getBlockVia]}]
+                if {[[$definition getBottomLayer] getName] ne "M4"} continue
+                odb::dbSBox_create $wire $definition $x [expr {$y + $shift}] [$via getWireShapeType]
+                odb::dbSBox_destroy $via
+                incr moved
+            }
+        }
+    }
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y + $shift}]
+    $inst setPlacementStatus FIRM
+    puts "macro [$inst getName] moved up by $shift nm onto the M4 tracks, with $moved supply vias"
+}
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
 # Estimate clock wires on M5
 # The platform estimates clock wires at 51 ohm/um, which is far above the
 # 19 ohm/um of M5 where the tree is routed, and would size the tree for it.
@@ -35,6 +73,34 @@ foreach port {core_clk hclk} {
     insert_buffer -net [get_nets [$output getName]] -buffer_cell BUFx16f_ASAP7_75t_L \
         -location [list [expr {[$pin xCenter] / 1000.0}] [expr {[$pin yCenter] / 1000.0}]] \
         -buffer_name ${port}_root_buffer -net_name ${port}_root
+}
+
+# Buffer the mux inputs from the test pins
+# The select and the scan clock come from an inverter and an AND gate beside
+# the test pins, up to 230 um from the muxes, which an x1 output drives at
+# 700 ps of slew. Each mux pin gets a chain of its own with a buffer every
+# 100 um, from the driver on.
+foreach port {core_clk hclk} {
+    set mux [clock_mux $port]
+    lassign [$mux getLocation] mux_x mux_y
+    foreach iterm [$mux getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial] || [$net getName] eq $port} continue
+        foreach source [$net getITerms] {
+            if {[$source getIoType] eq "OUTPUT"} {
+                lassign [[$source getInst] getLocation] x y
+            }
+        }
+        set pin [[$iterm getMTerm] getName]
+        set count [expr {int(ceil((abs($x - $mux_x) + abs($y - $mux_y)) / 100000.0))}]
+        for {set step $count} {$step > 0} {incr step -1} {
+            set location [list [expr {($mux_x + ($x - $mux_x) * $step / $count) / 1000.0}] \
+                [expr {($mux_y + ($y - $mux_y) * $step / $count) / 1000.0}]]
+            insert_buffer -net [get_nets -of_objects [get_pins [$mux getName]/$pin]] \
+                -load_pins [get_pins [$mux getName]/$pin] -buffer_cell BUFx6f_ASAP7_75t_L -location $location \
+                -buffer_name ${port}_mux_${pin}_buffer -net_name ${port}_mux_${pin}
+        }
+    }
 }
 detailed_placement
 foreach port {core_clk hclk} {
@@ -152,15 +218,14 @@ proc group_error {name pins offset tap mean} {
     return $error
 }
 
-# Feed a group's clock pins from a buffer of their own, on the tree net whose
-# arrival best gives the group its offset from the unscheduled mean. The tap
+# Feed a group's clock pins from a buffer of their own, on the net below root
+# whose arrival best gives the group its offset from the unscheduled mean. The tap
 # is chosen again from the measured error, because the wire to the tap and
 # the buffer's delay are known only once they are in place. Where the taps
 # are too far apart in time, the buffer is then sized, or swapped for a
 # delay cell, a step at a time towards the offset. The mean is taken once a
 # group, since one group moves it by about a picosecond.
-proc schedule_group {name pins offset location} {
-    global core_root
+proc schedule_group {name pins offset location root} {
     set block [ord::get_db_block]
     set tolerance 4.0
     set cells {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67}
@@ -189,7 +254,7 @@ proc schedule_group {name pins offset location} {
     while {[dict size $tried] < 8} {
         set best ""
         set best_score 1e9
-        foreach tap [tree_taps $core_root] {
+        foreach tap [tree_taps $root] {
             lassign $tap net arrival x y
             set distance [expr {(abs($x - $gx) + abs($y - $gy)) / 1000.0}]
             set score [expr {abs($arrival - $needed) + 0.1 * $distance}]
@@ -252,17 +317,18 @@ lassign [arrival_spread [unscheduled_pins] ss] mean least greatest
 puts [format "tree: unscheduled core_clk registers at SS from %.1f to %.1f ps, mean %.1f ps" $least $greatest $mean]
 
 # Schedule sram_early
-# Each macro gets its own buffer, 120 ps before the unscheduled mean at SS,
-# so that the macros' 50 ps input hold is met at FF without hold buffers.
-# The buffers stand at the macros, so the taps near the root carry the long
-# wires, which makes every register about 15 ps later. A buffer at the tap
-# instead was slower by up to 100 ps, with the weak buffer driving the wire.
+# Each macro gets its own buffer beside its clock pin, 120 ps before the
+# unscheduled mean at SS, so that the macros' 50 ps input hold is met at FF
+# without hold buffers. The taps near the root then carry the long macro
+# wires, which makes every register about 20 ps later. A trunk buffer of the
+# macros' own between the rows was too late for them, and a buffer at each
+# tap instead was up to 100 ps slower, with a weak buffer driving the wire.
 foreach pin $macro_pins {
     set iterm [sta::sta_to_db_pin $pin]
     set inst [$iterm getInst]
     set box [$iterm getBBox]
     set name [string map {. _} [regsub {\.u_macro$} [$inst getName] {}]]
-    schedule_group ${name}_sram_early [list $pin] -120.0 [list [$box xCenter] [$box yCenter]]
+    schedule_group ${name}_sram_early [list $pin] -120.0 [list [$box xCenter] [$box yCenter]] $core_root
 }
 
 # Schedule decode_early
@@ -277,7 +343,7 @@ foreach direction {dn up} {
     set xs [lmap pin $pins {[[sta::sta_to_db_pin $pin] getBBox] xCenter}]
     set ys [lmap pin $pins {[[sta::sta_to_db_pin $pin] getBBox] yCenter}]
     set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
-    schedule_group ${direction}_decode_early $pins -50.0 $centre
+    schedule_group ${direction}_decode_early $pins -50.0 $centre $core_root
 }
 
 # Legalize the group buffers
@@ -338,12 +404,13 @@ detailed_placement
 check_placement -verbose
 global_connect
 
-# Give the trunk double width and spacing
+# Give the trunk double spacing
 # Only the nets between tree buffers and clock gates get the rule. The leaf
 # nets keep the default rule, because their many pins would crowd M5 to M7.
-create_ndr -name clock_trunk \
-    -width {M5 0.048 M6 0.064 M7 0.064} \
-    -spacing {M5 0.048 M6 0.064 M7 0.064}
+# The width stays at the minimum, since the width tables of M5 to M7 allow
+# five times it but not twice: with double width the router left 1,150
+# RECTONLY markers on the trunk after ten passes.
+create_ndr -name clock_trunk -width {M5 0.024 M6 0.032 M7 0.032} -spacing {M5 0.048 M6 0.064 M7 0.064}
 set trunk 0
 foreach root [list $core_root $ahb_root] {
     set queue [list [sta::sta_to_db_net $root]]
@@ -369,7 +436,7 @@ foreach root [list $core_root $ahb_root] {
         }
     }
 }
-puts "clock trunk: $trunk nets with double width and spacing"
+puts "clock trunk: $trunk nets with double spacing"
 
 # Report
 estimate_parasitics -placement

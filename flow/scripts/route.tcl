@@ -4,6 +4,8 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] report.tcl]
 set ::clock_tree_built 1
 load_stage $::env(FLC_BUILD)/8_grt.odb
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(FLC_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 if {![grt::have_routes]} {
     error "8_grt.odb holds no global routes"
 }
@@ -12,7 +14,6 @@ if {![grt::have_routes]} {
 set drc_report $::env(FLC_BUILD)/9_route_drc.rpt
 file delete $drc_report
 detailed_route -output_drc $drc_report -output_maze $::env(FLC_BUILD)/9_route_maze.log \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -drc_report_iter_step 10 -verbose 1
 set violations [detailed_route_num_drvs]
 if {![string is integer -strict $violations]} {
