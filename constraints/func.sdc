@@ -89,6 +89,13 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
+# scan_en is no crossing, though it is timed on core_clk and reaches the scan
+# enables of chain 15. Bound it to the hclk registers with their clock
+# latency counted, because its input delay already counts the mean core_clk
+# latency, and the bound above, which ignores latency, would take 350 ps off
+# its budget.
+set_max_delay 1000 -from [get_ports scan_en] -to [get_clocks hclk]
+
 # Resets
 # Both resets assert asynchronously into their three-stage reset
 # synchronizers, which time the release, so the ports are bounded without a

@@ -20,8 +20,10 @@ if {[catch {string trim [exec cat $count_file]} violations] || ![string is integ
 # Count what is left to repair
 set setup_wns [worst_slack -corner ss -max]
 set hold_wns [worst_slack -corner ff -min]
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
-puts [format "eco: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF, %d slew, capacitance or fanout violations" \
+# The fanout count is left out, because it crashes this OpenROAD on the
+# extracted database (CheckFanouts::check) and the kit sets no fanout limit.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "eco: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF, %d slew or capacitance violations" \
     $setup_wns $hold_wns $electrical]
 
 if {$setup_wns < 0 || $hold_wns < 0 || $electrical > 0} {
@@ -64,9 +66,7 @@ if {$setup_wns < 0 || $hold_wns < 0 || $electrical > 0} {
 
     # Route the touched nets
     global_route -end_incremental -congestion_report_file $::env(FLC_BUILD)/10_eco_congestion.rpt
-    detailed_route -output_drc $::env(FLC_BUILD)/10_eco_drc.rpt \
-        -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-        -verbose 1
+    detailed_route -output_drc $::env(FLC_BUILD)/10_eco_drc.rpt -verbose 1
     set violations [detailed_route_num_drvs]
     if {![string is integer -strict $violations]} {
         error "no violation count from the detailed router"
