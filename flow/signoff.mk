@@ -28,3 +28,28 @@ signoff_scripts:
 views:
 	@mkdir -p $(VIEWS) $(FLC_BUILD)/logs
 	@scripts/write_views.tcl $(FINAL_ODB) $(VIEWS) 2>&1 | tee $(FLC_BUILD)/logs/views.log; test $${PIPESTATUS[0]} = 0
+
+# Supply feed points at the chip's M8 crossings, compared with the committed
+# table by the rebuilt check
+.PHONY: power_sources
+power_sources: $(FLC_BUILD)/4_pdn.odb
+	scripts/power_sources.tcl $< $(FLC_BUILD)/flc.sources.toml
+	cp $(FLC_BUILD)/flc.sources.toml signoff/flc.sources.toml
+
+$(FLC_BUILD)/flc.sources.toml: $(FLC_BUILD)/4_pdn.odb scripts/power_sources.tcl
+	scripts/power_sources.tcl $< $@
+
+# Full sign-off: the layout to GDS, the views, the signoff command in both
+# modes at every corner, and the project's own scripts. Both parts run, and
+# the target fails if either fails. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
+SIGNOFF_OUT ?= $(BUILD)/signoff/flc
+.PHONY: signoff
+signoff: $(FLC_BUILD)/final.gds $(FLC_BUILD)/final.png $(FLC_BUILD)/flc.sources.toml
+	$(MAKE) --no-print-directory views
+	@status=0; \
+	signoff run signoff/flc.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(FLC_BUILD)/logs/signoff.log; \
+	test $${PIPESTATUS[0]} = 0 || status=1; \
+	$(MAKE) --no-print-directory signoff_scripts || status=1; \
+	tail -n 1 $(FLC_BUILD)/logs/signoff.log; \
+	exit $$status

@@ -1,6 +1,7 @@
 # Gorinchem-FLC sign-off
 
-include = "signoff/flc.limits.toml"
+# The feed points are generated from the power grid (make power_sources).
+include = ["signoff/flc.limits.toml", "signoff/flc.sources.toml"]
 design = "design.json"
 
 # About 50,000 cells and ten macros, flat
@@ -162,3 +163,8 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
+
+# Supply feed points, as the power grid gives them
+[[rebuilt]]
+committed = "signoff/flc.sources.toml"
+built = "build/flc/flc.sources.toml"

@@ -7,44 +7,6 @@ set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(FLC_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Put the macro pins on the M4 tracks
-# The up row stands on the core's south edge, where its M4 pins fall half a
-# track pitch off the M4 tracks, and the detailed router finds no way into
-# them (DRT-0255). Such a macro moves up to the next track, and the vias
-# from its M4 supply rails to the M5 straps move with it.
-set m4_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
-foreach pin [get_pins u_*_shadow_buffer.u_*.u_macro/clk] {
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    set pin_y [[[sta::sta_to_db_pin $pin] getBBox] yCenter]
-    set track [lsearch -inline -integer -sorted -bisect $m4_tracks $pin_y]
-    if {$track == $pin_y} continue
-    set shift [expr {[lindex $m4_tracks [expr {[lsearch -integer -sorted -bisect $m4_tracks $pin_y] + 1}]] - $pin_y}]
-    set box [$inst getBBox]
-    set moved 0
-    foreach net {VDD VSS} {
-        foreach wire [[$block findNet $net] getSWires] {
-            foreach via [$wire getWires] {
-                if {![$via isVia]} continue
-                lassign [$via getViaXY] x y
-                if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
-                set definition [expr {[$via getTechVia] ne "NULL" ? [$via getTechVia] : [$via getBlockVia]}]
-                if {[[$definition getBottomLayer] getName] ne "M4"} continue
-                odb::dbSBox_create $wire $definition $x [expr {$y + $shift}] [$via getWireShapeType]
-                odb::dbSBox_destroy $via
-                incr moved
-            }
-        }
-    }
-    lassign [$inst getLocation] x y
-    $inst setPlacementStatus PLACED
-    $inst setLocation $x [expr {$y + $shift}]
-    $inst setPlacementStatus FIRM
-    puts "macro [$inst getName] moved up by $shift nm onto the M4 tracks, with $moved supply vias"
-}
-foreach net {VDD VSS} {
-    check_power_grid -net $net
-}
-
 # Estimate clock wires on M5
 # The platform estimates clock wires at 51 ohm/um, which is far above the
 # 19 ohm/um of M5 where the tree is routed, and would size the tree for it.

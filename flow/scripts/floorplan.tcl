@@ -147,6 +147,26 @@ foreach direction {dn up} {
 }
 set row_east $x
 
+# Put the macro pins on the M4 tracks
+# The detailed router reaches a fakeram's M4 pins only from the M4 tracks
+# (DRT-0255), and a row flush with the core's edge can leave them off the
+# track grid. Each macro is moved into the core onto the next track, down
+# for the dn row and up for the up row.
+set m4_tracks [[$block findTrackGrid [[$db getTech] findLayer M4]] getGridY]
+foreach direction {dn up} {
+    foreach inst [dict get $macros $direction] {
+        set pin_y [[[$inst findITerm clk] getBBox] yCenter]
+        set index [lsearch -integer -sorted -bisect $m4_tracks $pin_y]
+        if {[lindex $m4_tracks $index] == $pin_y} continue
+        set track [lindex $m4_tracks [expr {$direction eq "dn" ? $index : $index + 1}]]
+        lassign [$inst getLocation] x y
+        $inst setPlacementStatus PLACED
+        $inst setLocation $x [expr {$y + $track - $pin_y}]
+        $inst setPlacementStatus FIRM
+        puts [format "macro %-40s moved by %d nm onto the M4 tracks" [$inst getName] [expr {$track - $pin_y}]]
+    }
+}
+
 # Place a group of pins in order along one edge. Layers alternate along the
 # group, and place_pin moves each pin onto the nearest track of its layer.
 proc place_pin_group {pins edge layers start step} {

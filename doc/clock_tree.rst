@@ -1,0 +1,57 @@
+Clock tree and skew schedule
+============================
+
+Structure
+---------
+
+``core_clk`` and ``hclk`` each enter on a south-edge pin and pass their
+``flc_clock_mux`` (an AO21 cell, held at the pin), which selects
+``scan_clk`` while ``scan_mode`` is high. A BUFx16f beside the mux drives the
+wire to the tree. The tree builder then makes both trees from SLVT BUFx12
+buffers, with clusters of up to 30 registers within 60 um, the wires
+estimated on M5,
+and the branches behind the configuration clock gates balanced against the
+free ones. The mux's select and scan-clock inputs come from the test pins at
+the east end of the south edge and are buffered every 100 um, so the
+scan-clock edge stays sharp in shift.
+
+The ten macro clock pins are taken off the tree before it is built, and the
+``decode_early`` registers are moved off it after, so that the builder
+balances only the unscheduled registers. Each scheduled group is then joined
+to the tree by a buffer of its own, as below. The nets between tree buffers
+are routed on M5 to M7 with twice the default spacing. The leaf nets keep
+the default rule on the same layers.
+
+Schedule
+--------
+
+Offsets are measured from the mean clock arrival of the unscheduled
+core_clk registers at the slow corner. The reasons for the two groups are
+given in the specification (Gorinchem-FLC specification, section Clock
+schedule).
+
+================  =========  ===========================================================
+group             offset     how it is built
+================  =========  ===========================================================
+``sram_early``    -120 ps    one buffer beside each macro's clock pin, fed from the tree
+                             net whose arrival gives the offset
+``decode_early``  -50 ps     one buffer for each direction's 21 registers, at their
+                             centre, fed the same way
+================  =========  ===========================================================
+
+The clock tree stage chooses each group's tap from the arrivals at SS,
+measures the group once the buffer and its wire are in place, and then
+sizes the buffer, or swaps it for a delay cell, until the group is within
+4 ps of its offset. The offset is set at SS only, and the FF offsets follow
+from the cells' delays, which shrink to about 0.6 of their SS values.
+
+Limits
+------
+
+Every register and macro must see the clock at most 350 ps after the edge
+at the pin, at every corner. The unscheduled core_clk registers must lie
+within 80 ps of each other, and each group must lie within 20 ps of its
+offset. The stage writes its own figures from estimated wires to
+``7_cts_schedule.rpt``. The figures that count are those of
+``scripts/check_clocks.tcl`` on the final routed database, with parasitics
+extracted from the routing, which ``make signoff_scripts`` runs.
