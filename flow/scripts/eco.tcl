@@ -9,7 +9,12 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(FLC_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_wire_rc -clock -layer $::env(FLC_CLOCK_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
-extract_routed $::env(FLC_BUILD)/10_eco_before.spef
+# Read the parasitics that the route stage extracted. Extracting here would
+# drop the router's patches from the database, and the detailed router then
+# finds thousands of broken nets and crashes.
+foreach corner {ss ff} {
+    read_spef -corner $corner $::env(FLC_BUILD)/9_route.spef
+}
 
 # Read the violation count that detailed routing left
 set count_file $::env(FLC_BUILD)/9_route_drc_count.txt

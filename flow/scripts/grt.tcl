@@ -25,8 +25,11 @@ foreach corner {ss ff} {
 }
 
 # Repair against the routed wires
+# Slew and capacitance are repaired with a fifth in hand, because detailed
+# routing lengthens nets beyond their global routes: without it, 255 pins
+# were over the kit's 320 ps slew limit after the trial route.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $::env(FLC_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(FLC_HOLD_MARGIN)
 detailed_placement
