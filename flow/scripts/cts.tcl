@@ -367,8 +367,11 @@ check_placement -verbose
 global_connect
 
 # Give the trunk double spacing
-# Only the nets between tree buffers and clock gates get the rule. The leaf
-# nets keep the default rule, because their many pins would crowd M5 to M7.
+# Only the nets from each root down to the clock gates and the leaf buffers
+# get the rule. The leaf nets keep the default rule, because their many pins
+# would crowd M5 to M7. The gated branches keep it too: they are short, and
+# with the rule on them global routing piled up to 200 routes on one
+# 24-track cell beside the comparators' clock gates and never converged.
 # The width stays at the minimum, since the width tables of M5 to M7 allow
 # five times it but not twice: with double width the router left 1,150
 # RECTONLY markers on the trunk after ten passes.
@@ -382,13 +385,12 @@ foreach root [list $core_root $ahb_root] {
         foreach iterm [$net getITerms] {
             if {[$iterm getIoType] ne "INPUT"} continue
             set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match BUF* $master] || [string match ICG* $master]} {
-                set output [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                set output [$inst findITerm Y]
                 if {[$output getNet] ne "NULL"} {
                     lappend queue [$output getNet]
                 }
-            } else {
+            } elseif {![string match ICG* [[$inst getMaster] getName]]} {
                 set leaf 1
             }
         }
