@@ -5,9 +5,9 @@ Structure
 ---------
 
 ``core_clk`` and ``hclk`` each enter on a south-edge pin and pass their
-``flc_clock_mux`` (an AO21 cell, held at the pin), which selects
-``scan_clk`` while ``scan_mode`` is high. A BUFx16f beside the mux drives the
-wire to the tree. The tree builder then makes both trees from SLVT BUFx12
+``flc_clock_mux`` (an SLVT AO21 cell, held at the pin), which selects
+``scan_clk`` while ``scan_mode`` is high. An SLVT BUFx16f beside the mux
+drives the wire to the tree. The tree builder then makes both trees from SLVT BUFx12
 buffers, with clusters of up to 30 registers within 60 um, the wires
 estimated on M5,
 and the branches behind the configuration clock gates balanced against the
@@ -18,7 +18,10 @@ scan-clock edge stays sharp in shift.
 The ten macro clock pins are taken off the tree before it is built, and the
 ``decode_early`` registers are moved off it after, so that the builder
 balances only the unscheduled registers. Each scheduled group is then joined
-to the tree by a buffer of its own, as below. The nets between tree buffers
+to the tree by a buffer of its own, as below. The group wires start at taps
+near the root, and each tree buffer that drives such a tap is then replaced
+by a BUFx24, because the load of those wires otherwise made every register
+about 23 ps later. The nets between tree buffers
 are routed on M5 to M7 with twice the default spacing. The leaf nets keep
 the default rule on the same layers.
 

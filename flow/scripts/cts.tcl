@@ -26,13 +26,14 @@ proc clock_mux {port} {
 # move them to the middle of the tree, so the port's own driver would pull
 # 100 um of wire in either case. The mux is sized up and held at its pin,
 # and a strong buffer after it drives the wire to the tree's first buffer.
+# Both are SLVT, which takes 9 ps off every arrival.
 foreach port {core_clk hclk} {
     set mux [clock_mux $port]
-    $mux swapMaster [[ord::get_db] findMaster AO21x2_ASAP7_75t_L]
+    $mux swapMaster [[ord::get_db] findMaster AO21x2_ASAP7_75t_SL]
     set pin [[$block findBTerm $port] getBBox]
     $mux setLocation [$pin xCenter] [$pin yCenter]
     set output [[$mux findITerm Y] getNet]
-    insert_buffer -net [get_nets [$output getName]] -buffer_cell BUFx16f_ASAP7_75t_L \
+    insert_buffer -net [get_nets [$output getName]] -buffer_cell BUFx16f_ASAP7_75t_SL \
         -location [list [expr {[$pin xCenter] / 1000.0}] [expr {[$pin yCenter] / 1000.0}]] \
         -buffer_name ${port}_root_buffer -net_name ${port}_root
 }
@@ -282,9 +283,10 @@ puts [format "tree: unscheduled core_clk registers at SS from %.1f to %.1f ps, m
 # Each macro gets its own buffer beside its clock pin, 120 ps before the
 # unscheduled mean at SS, so that the macros' 50 ps input hold is met at FF
 # without hold buffers. The taps near the root then carry the long macro
-# wires, which makes every register about 20 ps later. A trunk buffer of the
-# macros' own between the rows was too late for them, and a buffer at each
-# tap instead was up to 100 ps slower, with a weak buffer driving the wire.
+# wires, whose drivers are strengthened below. A trunk buffer of the macros'
+# own between the rows was too late for them, a buffer at each tap instead
+# was up to 100 ps slower with a weak buffer driving the wire, and a line of
+# clock buffers from the root reached only -81 ps at the north row.
 foreach pin $macro_pins {
     set iterm [sta::sta_to_db_pin $pin]
     set inst [$iterm getInst]
@@ -307,6 +309,26 @@ foreach direction {dn up} {
     set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
     schedule_group ${direction}_decode_early $pins -50.0 $centre $core_root
 }
+
+# Strengthen the tree buffers that drive a group's wire
+# The group wires reach the macro rows from taps near the root, and their
+# load on the trunk made every register about 23 ps later. A BUFx24 on each
+# tapped net took 58 ps off the latest arrival at SS (355 to 297 ps), and the
+# groups stayed within 7 ps of their offsets.
+set strengthened {}
+foreach inst [$block getInsts] {
+    if {![string match *_early_buffer [$inst getName]]} continue
+    set tap [[$inst findITerm A] getNet]
+    foreach iterm [$tap getITerms] {
+        if {[$iterm getIoType] ne "OUTPUT"} continue
+        set driver [$iterm getInst]
+        if {[[$driver getMaster] getName] eq $::env(FLC_CLOCK_BUFFER) && [lsearch $strengthened [$driver getName]] < 0} {
+            $driver swapMaster [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL]
+            lappend strengthened [$driver getName]
+        }
+    }
+}
+puts "tree: [llength $strengthened] tap drivers strengthened: $strengthened"
 
 # Legalize the group buffers
 detailed_placement
