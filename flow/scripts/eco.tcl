@@ -32,85 +32,34 @@ puts [format "eco: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF, %d slew or c
     $setup_wns $hold_wns $electrical]
 
 if {$setup_wns < 0 || $hold_wns < 0 || $electrical > 0} {
-    # Note each cell's master and place before the repair
-    set before [dict create]
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-
     # Repair, and legalize the new and resized cells
     remove_fillers
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin $::env(FLC_SETUP_MARGIN)
     repair_timing -hold -hold_margin $::env(FLC_HOLD_MARGIN)
     detailed_placement
     check_placement -verbose
     global_connect
 
-    # Take the wires off every net of a new, resized or moved cell, and of
-    # the cells within 2 um of one. A pin beside a new cell can lose its
-    # access point, and the router then stops (DRT-1231) on a net that kept
-    # its old wire.
-    set bin 5000
-    set margin 2000
-    set changed [dict create]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-        if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-        set box [$inst getBBox]
-        for {set x [expr {([$box xMin] - $margin) / $bin}]} {$x <= ([$box xMax] + $margin) / $bin} {incr x} {
-            for {set y [expr {([$box yMin] - $margin) / $bin}]} {$y <= ([$box yMax] + $margin) / $bin} {incr y} {
-                dict lappend changed "$x,$y" [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-            }
+    # Take the wires off every signal net
+    # Rerouting only the nets of new, resized or moved cells stopped the
+    # router on a pin without an access point (DRT-1231), on cells that had
+    # not changed, and again with the nets of every cell within 2 um of a
+    # change rerouted as well. Every signal net is therefore routed again
+    # from the updated global routes.
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
         }
     }
-    set touched [dict create]
-    set near 0
-    foreach inst [$block getInsts] {
-        set box [$inst getBBox]
-        set key "[expr {([$box xMin] + [$box xMax]) / 2 / $bin}],[expr {([$box yMin] + [$box yMax]) / 2 / $bin}]"
-        if {![dict exists $changed $key]} continue
-        set hit 0
-        foreach area [dict get $changed $key] {
-            lassign $area x0 y0 x1 y1
-            if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-                set hit 1
-                break
-            }
-        }
-        if {!$hit} continue
-        incr near
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] $net
-            }
-        }
-    }
-    dict for {name net} $touched {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    puts "eco: $near cells changed or beside a change, [dict size $touched] nets to route again"
+    puts "eco: $rerouted nets to route again"
 
-    # Route the touched nets
-    # Should the router still stop on a pin without an access point, every
-    # signal net is routed again from its global route.
+    # Route
     global_route -end_incremental -congestion_report_file $::env(FLC_BUILD)/10_eco_congestion.rpt
-    if {[catch {detailed_route -output_drc $::env(FLC_BUILD)/10_eco_drc.rpt -verbose 1} message]} {
-        puts "eco: detailed route stopped ($message), routing every signal net again"
-        foreach net [$block getNets] {
-            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        detailed_route -output_drc $::env(FLC_BUILD)/10_eco_drc.rpt -verbose 1
-    }
+    detailed_route -output_drc $::env(FLC_BUILD)/10_eco_drc.rpt -verbose 1
     set violations [detailed_route_num_drvs]
     if {![string is integer -strict $violations]} {
         error "no violation count from the detailed router"
