@@ -20,8 +20,7 @@ The ten macro clock pins are taken off the tree before it is built, and the
 balances only the unscheduled registers. Each scheduled group is then joined
 to the tree by a buffer of its own, as below. The group wires start at taps
 near the root, and each tree buffer that drives such a tap is then replaced
-by a BUFx24, because the load of those wires otherwise made every register
-about 23 ps later. The nets between tree buffers
+by a BUFx24, which takes about 2 ps off every register's arrival. The nets between tree buffers
 are routed on M5 to M7 with twice the default spacing. The leaf nets keep
 the default rule on the same layers.
 

@@ -18,4 +18,5 @@ trace and mirror fixes      d4f2348  detailed placement  +65.9     0          -1
 acknowledgment rules        6ae807c  detailed placement  +66.6     0          -13.5       -         -     8,630          place_rtl_fixes.rst
 first clock tree            d4f2348  clock tree          +10.8     0          +9.8        -         -     9,098          cts_grt_first.rst
 first global route          d4f2348  global route        -19.6     -1,076.5   +7.4        0         -     9,149          cts_grt_first.rst
+trial route                 d4f2348  detailed route      -21.4     -570.4     +3.6        0         0     9,124          route_trial.rst
 ==========================  =======  ==================  ========  =========  ==========  ========  ====  =============  ==========================

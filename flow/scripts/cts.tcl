@@ -313,8 +313,9 @@ foreach direction {dn up} {
 # Strengthen the tree buffers that drive a group's wire
 # The group wires reach the macro rows from taps near the root, and their
 # load on the trunk made every register about 23 ps later. A BUFx24 on each
-# tapped net took 58 ps off the latest arrival at SS (355 to 297 ps), and the
-# groups stayed within 7 ps of their offsets.
+# tapped net takes only 2 ps off the latest arrival at SS once the tree is
+# timed again after repair (346.0 to 343.6 ps), because the long wire from
+# the root at the south edge, not the tap load, sets most of that delay.
 set strengthened {}
 foreach inst [$block getInsts] {
     if {![string match *_early_buffer [$inst getName]]} continue
