@@ -19,15 +19,16 @@ The core must also be at least 161 um wide, because the macro rows end at
 ================================  ===================
 item                              value
 ================================  ===================
-cells of the scan netlist         8,283 um2
+cells of the scan netlist         8,315 um2
 macros (8 x 256x128, 2 x 256x32)  11,938 um2
-die                               173.124 x 225.180 um
-core                              171.072 x 223.020 um
-utilization at the floorplan      53.00%
+die                               173.340 x 225.450 um
+core                              171.288 x 223.290 um
+utilization at the floorplan      53.0% (52.95% placed)
 ================================  ===================
 
-These figures are for ``COMPARATORS`` = 8 at commit 6ae807c (``make place``,
-4 threads). The outline is fixed at RTL freeze.
+These figures are for ``COMPARATORS`` = 8 on the frozen RTL, from the run of
+``make signoff`` at commit 6a61e04 (8 threads). The outline is fixed at RTL
+freeze.
 
 Regions
 -------
@@ -36,15 +37,15 @@ Regions
 region         position (um)                   area (um2)   contents
 =============  ==============================  ===========  =================================================
 keep-out       x 0 to 28, y 0 to 28            784          nothing; placement blockage, M1 to M3 blocked
-west strip     x 0 to 28 above the keep-out    5,290        both port registers and CRC checks, dn above the
+west strip     x 0 to 28 above the keep-out    5,297        both port registers and CRC checks, dn above the
                                                             middle and up below it
-dn row         x 28 to 137.3, y 140.1 to top   3,523 free   dn macros, with their shadow-port, operand and
+dn row         x 28 to 137.3, y 140.4 to top   3,526 free   dn macros, with their shadow-port, operand and
                                                             compare logic in the channels
-middle band    x 28 to 137.3, y 85.1 to 140.1  6,217        retry mirror at the west end, unpackers, record
+middle band    x 28 to 137.3, y 85.1 to 140.4  6,243        retry mirror at the west end, unpackers, record
                                                             registers and copies, trace selection, dn and up
                                                             comparators
-up row         x 28 to 137.3, y 0 to 85.1      3,523 free   up macros and their logic, as the dn row
-east strip     x 137.3 to the east edge        6,935        trace FIFO and output register at the trace pins,
+up row         x 28 to 137.3, y 0 to 85.1      3,525 free   up macros and their logic, as the dn row
+east strip     x 137.3 to the east edge        6,992        trace FIFO and output register at the trace pins,
                                                             counters and registers, AHB slave and mailbox at
                                                             the north end
 =============  ==============================  ===========  =================================================
@@ -56,11 +57,11 @@ clock tree.
 =============  ========  =====================
 region         density   cell area (um2)
 =============  ========  =====================
-west strip     39.4%     2,084
-dn row         21.4%     754
-middle band    48.5%     3,015
-up row         29.4%     1,036
-east strip     25.0%     1,734
+west strip     39.2%     2,076
+dn row         22.0%     776
+middle band    48.7%     3,040
+up row         29.3%     1,033
+east strip     24.7%     1,727
 =============  ========  =====================
 
 Macro rows
@@ -70,11 +71,14 @@ The fakeram views have every signal pin on M4 along the west edge, with the
 address and control pins in the top 6 um. Each row holds, from west to east, a
 10 um channel, macro 0 with its pins west, macro 1 with its pins east, a 12 um
 channel, macro 2 with its pins west, macro 3 with its pins east, a 12 um
-channel and the 256x32 macro with its pins west. The dn row is flush with the
-north core edge in MX and R180, and the up row flush with the south core edge
-in R0 and MY, so every macro's address pins face the middle band and its data
+channel and the 256x32 macro with its pins west. The dn row stands at the
+north core edge in MX and R180, and the up row at the south core edge in R0
+and MY, so every macro's address pins face the middle band and its data
 pins face a channel. Each x position is rounded up to the site grid, which
-leaves gaps of 8 to 20 nm between neighbours.
+leaves gaps of 8 to 20 nm between neighbours. Each row is then moved into
+the core by less than one M4 track pitch (42 nm for the dn row, 24 nm for
+the up row), so that the macros' M4 pins lie on the M4 tracks, where the
+detailed router can reach them.
 
 Pins
 ----
@@ -102,7 +106,5 @@ Power grid
 
 VDD and VSS run as M1 and M2 rails along the rows, M5 and M6 straps every
 10.8 um and M7 straps every 21.6 um, which are the block's supply pins. The
-macros' M4 rails meet the M5 straps above them. The derivation of the pitches
-is in the flow's notes (flow/README.rst, section Power grid); it estimates a
-static drop of 8.5 mV (1.4%) per rail against the 2% limit, on an assumed
-100 mW at the slow corner. The drop has not yet been measured.
+macros' M4 rails meet the M5 straps above them. The Power grid document gives
+the derivation of the pitches and the measured drop.

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The block is a hard macro of 173.124 x 225.180 um (commit 6ae807c) with its
+The block is a hard macro of 173.340 x 225.450 um (fixed at RTL freeze) with its
 signal and supply pins on M4 to M7. M8 and M9 are left free for the chip's
 grid, and nothing of the block is routed above M7. You place two copies on
 the analyzer chip, one for each probed link.
@@ -60,10 +60,10 @@ block. The chip's M8 straps must cross them at most every 10.8 um for each
 net. Each VDD strap then carries about 20 mA (100 mW at 0.63 V spread over
 eight straps), and the drop along 10.8 um of M7 between two M8 crossings is
 about 1 mV (0.74 ohm/um for a 0.544 um strap, a uniform load of 0.09 mA/um).
-The block's grid below M7 was sized for 8.5 mV, so the block takes about
-9.5 mV of the 2% (12.6 mV) budget at the slow corner, and the chip's grid
-above M7 must stay within the remainder. These are estimates until the drop
-is measured on the routed block.
+The block's grid was sized for about 9.5 mV of the 2% (12.6 mV) budget at
+the slow corner, with the M7 straps fed at every M8 crossing, and the chip's
+grid above M7 must stay within the remainder. The Power grid document gives
+the drop that sign-off measured with the grid fed at those crossings.
 
 Views
 -----

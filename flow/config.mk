@@ -58,4 +58,7 @@ export FLC_SETUP_MARGIN = 0
 export FLC_HOLD_MARGIN = 10
 
 # Fill
-export FLC_FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# Each threshold flavour in the rows needs fillers of its own implant: with
+# LVT fillers alone, the filler placement stops beside the SLVT clock
+# buffers (DPL-0050).
+export FLC_FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL

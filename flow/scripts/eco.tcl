@@ -37,7 +37,10 @@ if {$setup_wns < 0 || $hold_wns < 0 || $electrical > 0} {
     global_route -start_incremental
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin $::env(FLC_SETUP_MARGIN)
-    repair_timing -hold -hold_margin $::env(FLC_HOLD_MARGIN)
+    # Hold is repaired with 10 ps more in hand than at the earlier stages,
+    # because every net is routed again afterwards: on the trial database
+    # hold at FF went from +3.6 ps to -4.2 ps through the ECO's route.
+    repair_timing -hold -hold_margin [expr {$::env(FLC_HOLD_MARGIN) + 10}]
     detailed_placement
     check_placement -verbose
     global_connect

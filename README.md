@@ -72,12 +72,14 @@ project's sign-off), OpenROAD and OpenSTA, OpenROAD-flow-scripts in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, generated cases up to date, `signoff run --only lock,design,bench,mutants`, the flow through detailed placement, `signoff run --early` on the placed database, and the floorplan and scan check |
+| `make ci` | the test command: model tests, generated cases up to date, `signoff run --only lock,design,bench,mutants,coverage`, the flow through detailed placement, `signoff run --early` on the placed database, and the floorplan and scan check |
+| `make signoff` | the whole flow to GDS, the hand-off views, `signoff run signoff/flc.toml` (every check, both modes, SS, TT and FF) and the project's own scripts; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make place` | synthesis and the flow stages through detailed placement into `build/flc/` |
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets |
 | `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the stages after placement, each saving its database in `build/flc/` |
 | `make signoff_scripts` | the project's own checks on the final database: clocks and schedule, area shares, scan shift, four-state reset simulation |
 | `make views` | the hand-off views from the final database into `build/flc/views/` |
+| `make power_sources` | regenerates signoff/flc.sources.toml, the supply feed points at the chip's M8 crossings, from the power grid |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make model` | runs the two Murphi models |
 | `bash tb/run.sh [RUN...]` | builds the bench with Verilator and runs it outside sign-off |
@@ -95,6 +97,6 @@ project's sign-off), OpenROAD and OpenSTA, OpenROAD-flow-scripts in
 | constraints/ | func.sdc and shift.sdc |
 | flow/ | synthesis settings and the Tcl stages |
 | signoff/ | sign-off configuration and the specification's limits |
-| scripts/ | CI driver and the floorplan check |
-| doc/ | specification, interface, review table, floorplan |
+| scripts/ | CI driver, floorplan check, the own sign-off scripts, view writer and feed-point generator |
+| doc/ | specification, interface, review table, floorplan, clock tree and skew schedule, power grid, integration notes |
 | runs/ | table of runs and a record of each run that decided something |
