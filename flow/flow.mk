@@ -166,13 +166,13 @@ $(FLC_BUILD)/final.gds: $(FLC_BUILD)/final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_HOME)/KLayout/asap7.lyt \
 	    --output $(FLC_BUILD)/klayout.lyt --reference-dir $(FLC_BUILD) --lef-files $(FLC_LEFS)
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=flc_top -rd in_def=$(FLC_BUILD)/final.def \
-	    -rd in_files="$(FLC_GDS_FILES)" -rd seal_file="" -rd out_file=$@.new \
+	    -rd in_files="$(FLC_GDS_FILES)" -rd seal_file="" -rd out_file=$(FLC_BUILD)/final.new.gds \
 	    -rd tech_file=$(FLC_BUILD)/klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py > $(FLC_BUILD)/logs/gds.log 2>&1 \
 	    || { tail -n 20 $(FLC_BUILD)/logs/gds.log; exit 1; }
 	tail -n 5 $(FLC_BUILD)/logs/gds.log
 	! grep -m 5 'Macro not found in LEF\|Cannot determine routing layers' $(FLC_BUILD)/logs/gds.log
-	mv $@.new $@
+	mv $(FLC_BUILD)/final.new.gds $@
 
 $(FLC_BUILD)/final.png: $(FLC_BUILD)/final.gds flow/scripts/layout_image.py
 	$(PYTHON_EXE) flow/scripts/layout_image.py $< $(PLATFORM_HOME)/KLayout/asap7.lyp $@
