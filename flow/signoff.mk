@@ -28,6 +28,7 @@ signoff_scripts:
 views:
 	@mkdir -p $(VIEWS) $(FLC_BUILD)/logs
 	@scripts/write_views.tcl $(FINAL_ODB) $(VIEWS) 2>&1 | tee $(FLC_BUILD)/logs/views.log; test $${PIPESTATUS[0]} = 0
+	cp $(FLC_BUILD)/final.gds $(VIEWS)/flc_top.gds
 
 # Supply feed points at the chip's M8 crossings, compared with the committed
 # table by the rebuilt check
