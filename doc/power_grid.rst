@@ -57,3 +57,13 @@ extracted parasitics, adds 4 mW for each 256x128 macro and 1.5 mW for each
 grid is fed at the points where the chip's M8 straps cross the M7 straps,
 every 10.8 um along each strap, as signoff/flc.sources.toml lists them
 (``make power_sources`` writes that file from the power grid's database).
+
+In the first full run sign-off read 97.7 mW for the workload and solved
+a drop of 4.48% (28.2 mV) on VDD and 4.30% (27.1 mV) on VSS, worst at
+(35.8, 171.5) um, in the dn row's channel west of the first macro. That is
+three times the derivation's estimate and over the 2% limit, so the grid
+does not meet its target yet. The derivation treats each layer's straps as
+evenly loaded, and the channels beside the macros, where the M5 and M6
+straps that cross the macros carry the channel's cells, are the first place
+to look.
+

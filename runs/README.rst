@@ -19,4 +19,6 @@ acknowledgment rules        6ae807c  detailed placement  +66.6     0          -1
 first clock tree            d4f2348  clock tree          +10.8     0          +9.8        -         -     9,098          cts_grt_first.rst
 first global route          d4f2348  global route        -19.6     -1,076.5   +7.4        0         -     9,149          cts_grt_first.rst
 trial route                 d4f2348  detailed route      -21.4     -570.4     +3.6        0         0     9,124          route_trial.rst
+first full run, route       6a61e04  detailed route      -74.7     -967.0     +0.9        0         0     9,301          signoff_first.rst
+first full run, ECO         ccd8228  ECO and finish      -2.3      -3.6       +16.7       0         0     9,741          signoff_first.rst
 ==========================  =======  ==================  ========  =========  ==========  ========  ====  =============  ==========================

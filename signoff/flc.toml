@@ -92,6 +92,15 @@ name = ["core_clk", "hclk", "scan_clk", "core_rst_n", "hresetn", "scan_mode", "s
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
+# Scheduled registers on port paths
+# scan_en is timed as a core_clk input in functional mode, so every scan
+# flip-flop counts as a port register. The decode_early group is clocked
+# 50 ps ahead of the mean on purpose, and its only port path is that static
+# scan enable.
+[[timing.offset]]
+name = ["u_dn_crc_check.decode_early_*", "u_up_crc_check.decode_early_*"]
+reason = "decode_early is scheduled 50 ps early; scan_en, static in functional mode, is its only port path"
+
 # Mailbox request, hclk to core_clk
 [[crossing]]
 scheme = "synchroniser"

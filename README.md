@@ -9,59 +9,96 @@ and sends selected 128-bit message records out of a 256-bit trace port with
 four trigger pins. Configuration and error counters are reached over an
 AHB-Lite slave on a 400 MHz clock.
 
-![Placed layout](doc/images/placed.png)
+![Routed layout](doc/images/routed.png)
 
-The picture is the placed design at commit 6ae807c (`make place`, drawn by
-`flow/scripts/image.py`): the dn macro row along the north edge, the up row
-along the south edge, the flit pins on the west edge and the keep-out in the
-south-west corner.
+The picture is the final GDS of the first full run (`make signoff` from a
+clean clone of commit 6a61e04, drawn by `flow/scripts/layout_image.py`): the
+dn macro row along the north edge, the up row along the south edge, the flit
+pins on the west edge and the keep-out in the south-west corner. The
+macros have no layout in the kit and are drawn as their outlines.
 
-**Status: not signed off.** The design is placed at 1.0 GHz, and a first
-clock tree and global route (on the RTL of commit d4f2348) leave 19.6 ps of
-setup to find at SS on global-route parasitics. Detailed routing, GDS and the
-full sign-off run have not been done yet.
+**Status: not signed off.** The design is routed to GDS with no routing
+violation, and the whole sign-off has run in both modes to SIGNOFF FAIL,
+with 24 checks passed. It misses setup by 2.3 ps at SS on three trace FIFO
+endpoints, hold by 3.1 ps at FF on four chain heads, hold in scan shift on
+six mailbox paths and 34 hclk-side outputs, the static IR drop limit (4.5%
+against 2%), register matching against the RTL in the AHB slave, and the
+clock insertion limit by 0.8 ps. Each miss stands in
+signoff/pending with its figure and cause. Figures below come from the run
+recorded in runs/signoff_first.rst unless the table says otherwise.
+
+## RTL freeze
+
+The RTL is frozen at commit d7f230b, the last change to `rtl/`. At freeze
+`COMPARATORS` is 8, synthesis gives 52,591 standard cells and the ten
+macros, and the scan netlist at 53% utilization with a height 1.3 times the
+width gives a die of 173.340 x 225.450 um (core 171.288 x 223.290 um). The
+outline is fixed from here on. An RTL change after freeze needs a reason from
+a report, a review or a failing test, and the first candidate is the trace
+FIFO write path, which detailed routing left 74.7 ps short before the ECO.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | setup WNS +66.6 ps, TNS 0 after placement (ideal clocks), commit 6ae807c | runs/place_rtl_fixes.rst |
-| hold at FF | 0 ps, 10 ps uncertainty | +7.4 ps after the clock tree and global route, commit d4f2348 | runs/cts_grt_first.rst |
-| setup after global route | 0 ps at SS | -19.6 ps, TNS -1,076.5 ps, no overflow (open), commit d4f2348 | runs/cts_grt_first.rst |
-| throughput | 2000 flits per 1000 cycles | 2001 (`FIGURE flits_per_kcycle`) | bench `workload`, commit 271966c |
-| flit-to-trigger latency | at most 8 cycles | 6 cycles | bench `workload`, commit 271966c |
-| size | about 50,000 instances | 52,426 cells at synthesis, `COMPARATORS` = 8 (49,489 at the sizing run) | runs/comparators.rst, runs/place_rtl_fixes.rst |
-| SLVT share | at most 28% of cells | 4.6% after the clock tree (scripts/check_area.tcl), commit d4f2348 | runs/cts_grt_first.rst |
-| utilization at floorplan | 53% | 53.00%, commit 6ae807c | doc/floorplan.rst |
-| core width | at least 161 um | 171.07 um, commit 6ae807c | doc/floorplan.rst |
-| region density before the tree | at most 60% | 48.5% (middle band), commit 6ae807c | doc/floorplan.rst |
-| mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | `signoff run --only mutants`, commit 6ae807c |
-| clock insertion delay | at most 350 ps | 343.7 ps at SS from the tree stage; 437.8 ps from scripts/check_clocks.tcl with the default wire estimate and OCV (open until extracted) | runs/cts_grt_first.rst |
-| core_clk skew outside the groups | at most 80 ps | 48.3 ps at SS from the tree stage; 83.1 ps at FF from scripts/check_clocks.tcl (open until extracted) | runs/cts_grt_first.rst |
-| scheduled latencies | within 20 ps | sram_early -124.4 ps, decode_early -54.7 ps at SS after the tree, not yet after routing | runs/cts_grt_first.rst |
-| hold buffers | under 10% of cell area | 3.81% after the clock tree, 3.95% after global route | runs/cts_grt_first.rst |
-| static IR drop | at most 2% per rail | 1.4% estimated, not measured | flow/README.rst |
+| setup at SS | 0 ps, 5% OCV, 30 ps uncertainty | -2.3 ps on 3 of 33,319 endpoints (func); shift met | signoff `slack`, runs/signoff_first.rst |
+| hold at FF | 0 ps, 10 ps uncertainty | -3.1 ps on 4 endpoints (func); -59.4 ps on 6 endpoints and -48.2 ps on 34 outputs (shift) | signoff `slack` |
+| routing | no violation | 0 after detailed route and after the ECO | signoff `routing`, runs/signoff_first.rst |
+| throughput | 2000 flits per 1000 cycles | 2001 (`FIGURE flits_per_kcycle`) | signoff `bench` |
+| flit-to-trigger latency | at most 8 cycles | 6 cycles | bench `workload` |
+| size | about 50,000 instances | 52,591 cells at synthesis, `COMPARATORS` = 8 | signoff `size` |
+| SLVT share | at most 28% of cells | 4.76% | scripts/check_area.tcl |
+| hold buffers | under 10% of cell area | 8.40% | scripts/check_area.tcl |
+| utilization at floorplan | 53% | 52.95% placed | scripts/check_area.tcl, doc/floorplan.rst |
+| core width | at least 161 um | 171.29 um | doc/floorplan.rst |
+| region density before the tree | at most 60% | 48.7% (middle band) | doc/floorplan.rst |
+| clock insertion delay | at most 350 ps | 350.8 ps at SS (late, with OCV), 248.8 ps at FF (miss) | scripts/check_clocks.tcl |
+| core_clk skew outside the groups | at most 80 ps | 55.3 ps at SS, 53.1 ps at FF | scripts/check_clocks.tcl |
+| `sram_early` offset | -120 ps within 20 ps | -121.0 ps at SS, -82.0 ps at FF (target -81.8 ps) | scripts/check_clocks.tcl |
+| `decode_early` offset | -50 ps within 20 ps | -47.2 ps at SS, -32.2 ps at FF (target -34.1 ps) | scripts/check_clocks.tcl |
+| scan shift | every chain flushes | 16 chains, 10,661 flops | scripts/scan_shift.sh |
+| four-state reset | no unknown control output | pass | scripts/four_state.sh |
+| coverage | 90% of lines and branches | 99.0% lines, 98.2% branches | signoff `coverage` |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff `mutants` |
+| static IR drop | at most 2% per rail | 4.48% on VDD, 4.30% on VSS at 97.7 mW (miss) | signoff `ir`, doc/power_grid.rst |
+| power | (no limit) | 97.7 mW at SS on the workload, macros at 35 mW as stated | signoff `power` |
 
 ## What is closed and what is open
 
-Closed at commit d7f230b: the specification (doc/specification.rst,
-doc/interface.rst), the review table (doc/design_review.rst), the full RTL at
-`COMPARATORS` = 8, the Python reference model with its generated cases, the
-testbench (twelve runs, all passing under `signoff run --only
-lock,design,bench`), the mutant check, the constraints for `func` and `shift`,
-the flow through detailed placement with its floorplan check, and the
-four-state reset simulation of the synthesized netlist (scripts/four_state.sh).
+Closed at commit 6a61e04 and its run: the specification, interface and
+review table; the RTL, frozen; the reference model, generated cases and
+Murphi models; the testbench with 99.0% line and 98.2% branch coverage; the
+constraints of both modes; every flow stage from synthesis to GDS, with the
+hand-off views (GDS, abstract LEF, Liberty for SS, TT and FF, netlist, SPEF
+and the SDC of both modes) from `make views`; and the sign-off checks listed
+as passed in runs/signoff_first.rst, among them equivalence, gate-level
+simulation, crossings, routing, DRC, LVS, power and the scan shift and
+four-state scripts.
 
-Open: setup after global route (-19.6 ps), detailed routing, the ECO stage,
-fill, GDS and the hand-off views from a routed database, the full sign-off run
-in both modes (`signoff run signoff/flc.toml` has only been run with `--only
-lock,design,bench,mutants` and `--early`), coverage and gate-level simulation
-in sign-off, and the project's clock, area and scan scripts on a routed
-database (they have run on the clock-tree database: scan shift passes through
-all sixteen chains, the clock script fails insertion and skew on estimated
-parasitics). The clock tree and global route have not yet been rerun on the
-RTL of commits 6ae807c and d7f230b. The Murphi models of the retry rules are
-run by `make model` outside CI. RTL freeze is not declared.
+Open, each with its row in signoff/pending:
+
+- setup at SS (-2.3 ps) on the trace FIFO write path, and hold at FF
+  (-3.1 ps) on four chain heads, both left by the ECO's full reroute, which
+  the ECO stage does not follow with a second repair;
+- hold in scan shift: the shift constraints name the mailbox crossing by
+  register, and miss a core register whose name synthesis dropped (-59.4 ps
+  at FF), and the hclk-side outputs are held against the mean scan_clk
+  arrival, which the core tree sets (-48.2 ps). The flow repairs no hold in
+  shift;
+- the static IR drop, 4.48% on VDD and 4.30% on VSS at 97.7 mW, against
+  the 1.4% that the grid derivation estimated, worst in the dn row's west
+  channel;
+- the register-by-register comparison with the RTL (signoff `rtl`), which
+  cannot match the AHB slave's state machine that synthesis re-encodes
+  one-hot, nor the mailbox registers loaded from its states;
+- clock insertion at SS, 0.8 ps over the limit on the trace FIFO registers;
+- the port-skew item of signoff `clocks` (the `decode_early` group, 52.1 ps
+  from the mean, counts as port registers through the scan enable) is
+  answered by a `[[timing.offset]]` entry, which has not yet been through
+  a full run.
+
+The trace FIFO path and the shift hold are the next work. The Murphi models
+of the retry rules are run by `make model` outside CI.
 
 ## Using it
 
