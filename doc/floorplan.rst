@@ -54,6 +54,11 @@ The placer decides where each unit's cells go. After detailed placement the
 cell density of each region is below the 60% that the plan allows before the
 clock tree.
 
+.. image:: images/placed.png
+   :width: 50%
+
+The picture shows the detailed placement of the same run.
+
 =============  ========  =====================
 region         density   cell area (um2)
 =============  ========  =====================
