@@ -19,6 +19,11 @@ sign-off                   invocation stopped at the finish stage on DPL-0050), 
                            ``make signoff`` went on from the finish stage
 =========================  ==================================================================
 
+The first invocation ran 6,726 s, through the ECO stage, and stopped at
+the finish stage. The second ran 2,161 s, from the finish stage through
+the views, the sign-off and the project's scripts, and ended with exit
+status 2, because both the sign-off and the clock script failed.
+
 Stages
 ------
 
@@ -105,3 +110,21 @@ scripts/four_state.sh           pass
 
 The shift SDC sets no ``-clock_path`` slew limit, so no clock slew script
 ran.
+
+Recorded rerun
+--------------
+
+The sign-off ran again on the same build, with commit c954c79 pulled into
+the clone: signoff/pending lists the misses above, and a ``[[timing.offset]]``
+entry names the ``decode_early`` registers, which are scheduled early and
+count as port registers only through the static scan enable. ``signoff run
+signoff/flc.toml --record`` (6 threads) then wrote runs/signoff.csv and
+ended with::
+
+    PASS  clocks       13 of 13 items passed, 948 s
+    SIGNOFF OPEN flc (not signed off): 25 passed; open: rtl, ir, slack; not applicable: lock, frozen, antenna, levels, faults, record
+
+Not run in this record: a single uninterrupted ``make signoff`` from a clean
+checkout of one commit, and a second ECO round for the last setup and hold
+misses.
+

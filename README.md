@@ -18,8 +18,10 @@ pins on the west edge and the keep-out in the south-west corner. The
 macros have no layout in the kit and are drawn as their outlines.
 
 **Status: not signed off.** The design is routed to GDS with no routing
-violation, and the whole sign-off has run in both modes to SIGNOFF FAIL,
-with 24 checks passed. It misses setup by 2.3 ps at SS on three trace FIFO
+violation, and the whole sign-off has run in both modes. With the misses
+listed in signoff/pending it ends in SIGNOFF OPEN, with 25 checks passed
+and `rtl`, `ir` and `slack` open (commit c954c79, recorded in
+runs/signoff.csv). It misses setup by 2.3 ps at SS on three trace FIFO
 endpoints, hold by 3.1 ps at FF on four chain heads, hold in scan shift on
 six mailbox paths and 34 hclk-side outputs, the static IR drop limit (4.5%
 against 2%), register matching against the RTL in the AHB slave, and the
@@ -92,10 +94,6 @@ Open, each with its row in signoff/pending:
   cannot match the AHB slave's state machine that synthesis re-encodes
   one-hot, nor the mailbox registers loaded from its states;
 - clock insertion at SS, 0.8 ps over the limit on the trace FIFO registers;
-- the port-skew item of signoff `clocks` (the `decode_early` group, 52.1 ps
-  from the mean, counts as port registers through the scan enable) is
-  answered by a `[[timing.offset]]` entry, which has not yet been through
-  a full run.
 
 The trace FIFO path and the shift hold are the next work. The Murphi models
 of the retry rules are run by `make model` outside CI.
