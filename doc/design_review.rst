@@ -120,4 +120,19 @@ F6   The AHB slave's state has no reset, so      minor     The reset branch read
      branch read that state, and a four-state              into the reset.
      simulation of the netlist kept
      ``hreadyout`` unknown after reset.
+F7   The shift constraints name the mailbox's    serious   Open. The exceptions must name the          signoff ``slack``, mode shift
+     core-side registers, but synthesis                    crossing by the hclk-side launch
+     dropped the name of one register that                 registers alone, or the register keep
+     samples the held address. Its hold in                 its name.
+     shift, timed across the two trees on
+     ``scan_clk``, misses by 59.4 ps at FF.
+F8   The hclk-side outputs are held in shift     minor     Open. Their shift budget must count from    signoff ``slack``, mode shift
+     against the mean ``scan_clk`` arrival,                the hclk tree, or the tree be balanced
+     which the core tree sets about 150 ps                 against the core tree in shift.
+     after the hclk tree, and miss hold by
+     48.2 ps at FF.
+F9   The power grid was derived with evenly      serious   Open. The grid must be strengthened         signoff ``ir``
+     loaded straps. The measured static drop               where the channels meet the macro rows.
+     is 4.48% against 2%, worst in the dn
+     row's west channel.
 ===  ==========================================  ========  ==========================================  =====================================
