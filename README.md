@@ -67,7 +67,8 @@ FIFO write path, which detailed routing left 74.7 ps short before the ECO.
 
 ## What is closed and what is open
 
-Closed at commit 6a61e04 and its run: the specification, interface and
+Closed with the run in runs/signoff_first.rst (commits 6a61e04 to c954c79,
+and the record says which stage read which): the specification, interface and
 review table; the RTL, frozen; the reference model, generated cases and
 Murphi models; the testbench with 99.0% line and 98.2% branch coverage; the
 constraints of both modes; every flow stage from synthesis to GDS, with the
@@ -94,6 +95,9 @@ Open, each with its row in signoff/pending:
   cannot match the AHB slave's state machine that synthesis re-encodes
   one-hot, nor the mailbox registers loaded from its states;
 - clock insertion at SS, 0.8 ps over the limit on the trace FIFO registers;
+- one uninterrupted `make signoff` from a clean checkout of a single commit.
+  The recorded run was invoked twice, and commits were pulled into its
+  clone before the ECO and finish stages read them (runs/signoff_first.rst).
 
 The trace FIFO path and the shift hold are the next work. The Murphi models
 of the retry rules are run by `make model` outside CI.
