@@ -49,30 +49,46 @@ set_input_delay {*}$scan_clk_mean -min 0 $functional_inputs
 set_output_delay {*}$scan_clk_mean -max 4000 $functional_outputs
 set_output_delay {*}$scan_clk_mean -min 0 $functional_outputs
 
-# Crossings, hclk tree to core tree
+# Registers of each tree
 # The SDFH data arcs are timed whatever the scan enable, so the mailbox's
 # crossings are timed here between the two trees, which share scan_clk but
-# not their insertion delay. They keep the functional bound, and their hold
-# is cut, because the request and its held access only act through a
-# synchronizer. Synthesis names the core's copies of the access after the
-# mailbox outputs that they drive.
-set_max_delay 1000 -ignore_clock_latency \
-    -from [get_pins {u_mailbox.request_q*/CLK u_mailbox.addr_q*/CLK u_mailbox.write_q*/CLK u_mailbox.wdata_q*/CLK}] \
-    -to [get_pins {u_mailbox.u_request_sync.stage1_q*/D u_mailbox.access_addr*/D u_mailbox.access_write*/D u_mailbox.access_wdata*/D}]
-set_false_path -hold \
-    -from [get_pins {u_mailbox.request_q*/CLK u_mailbox.addr_q*/CLK u_mailbox.write_q*/CLK u_mailbox.wdata_q*/CLK}] \
-    -to [get_pins {u_mailbox.u_request_sync.stage1_q*/D u_mailbox.access_addr*/D u_mailbox.access_write*/D u_mailbox.access_wdata*/D}]
+# not their insertion delay. The hclk tree's registers are found by name and
+# every other register is on the core tree. Synthesis drops the names of some
+# core registers that sample the mailbox (u_regs.error_stage_q among them),
+# so the core side is not listed by name.
+set hclk_registers {^(ahb_rst|u_ahb_reset_sync\.|u_ahb_slave\.|u_core_reset_state_sync\.|u_mailbox\.(request_q|addr_q|write_q|wdata_q|u_ack_sync\.))}
+set hclk_clock_pins {}
+set core_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+    if {[regexp $hclk_registers [get_full_name $pin]]} {
+        lappend hclk_clock_pins $pin
+    } else {
+        lappend core_clock_pins $pin
+    }
+}
+set hclk_data_pins {}
+set core_data_pins {}
+foreach pin [all_registers -data_pins] {
+    if {[regexp $hclk_registers [get_full_name $pin]]} {
+        lappend hclk_data_pins $pin
+    } else {
+        lappend core_data_pins $pin
+    }
+}
+
+# Crossings, hclk tree to core tree
+# The request passes a synchronizer, and the address, data and write flag are
+# held until the synchronized request samples them. These paths keep the
+# functional bound, and their hold is cut.
+set_max_delay 1000 -ignore_clock_latency -from $hclk_clock_pins -to $core_data_pins
+set_false_path -hold -from $hclk_clock_pins -to $core_data_pins
 
 # Crossings, core tree to hclk tree
 # The acknowledge and the core reset state reach the hclk side through
 # synchronizers, and the response is held while the acknowledge is high, so
 # these paths are bounded alike and their hold is cut.
-set_max_delay 1000 -ignore_clock_latency \
-    -from [get_pins {u_mailbox.ack_q*/CLK rst$*/CLK u_regs.rdata_q*/CLK u_regs.error_q*/CLK}] \
-    -to [get_pins {u_mailbox.u_ack_sync.stage1_q*/D u_core_reset_state_sync.stage1_q*/D u_ahb_slave.*/D}]
-set_false_path -hold \
-    -from [get_pins {u_mailbox.ack_q*/CLK rst$*/CLK u_regs.rdata_q*/CLK u_regs.error_q*/CLK}] \
-    -to [get_pins {u_mailbox.u_ack_sync.stage1_q*/D u_core_reset_state_sync.stage1_q*/D u_ahb_slave.*/D}]
+set_max_delay 1000 -ignore_clock_latency -from $core_clock_pins -to $hclk_data_pins
+set_false_path -hold -from $core_clock_pins -to $hclk_data_pins
 
 # Resets
 # Both resets assert asynchronously into their three-stage reset

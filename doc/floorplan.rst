@@ -110,6 +110,6 @@ Power grid
 ----------
 
 VDD and VSS run as M1 and M2 rails along the rows, M5 and M6 straps every
-10.8 um and M7 straps every 21.6 um, which are the block's supply pins. The
+5.4 um and M7 straps every 10.8 um, which are the block's supply pins. The
 macros' M4 rails meet the M5 straps above them. The Power grid document gives
 the derivation of the pitches and the measured drop.

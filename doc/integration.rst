@@ -55,15 +55,15 @@ low in functional operation.
 Power
 -----
 
-VDD and VSS are M7 straps 0.544 um wide, one pair every 21.6 um across the
+VDD and VSS are M7 straps 0.544 um wide, one pair every 10.8 um across the
 block. The chip's M8 straps must cross them at most every 10.8 um for each
-net. Each VDD strap then carries about 20 mA (100 mW at 0.63 V spread over
-eight straps), and the drop along 10.8 um of M7 between two M8 crossings is
-about 1 mV (0.74 ohm/um for a 0.544 um strap, a uniform load of 0.09 mA/um).
-The block's grid was sized for about 9.5 mV of the 2% (12.6 mV) budget at
-the slow corner, with the M7 straps fed at every M8 crossing, and the chip's
-grid above M7 must stay within the remainder. The Power grid document gives
-the drop that sign-off measured with the grid fed at those crossings.
+net. Each VDD strap then carries about 10 mA (100 mW at 0.63 V spread over
+sixteen straps), and the drop along 10.8 um of M7 between two M8 crossings
+is about 1.2 mV where the logic draws most. The block's grid was sized for
+about 7 mV of the 2% (12.6 mV) budget at the slow corner, with the M7 straps
+fed at every M8 crossing, and the chip's grid above M7 must stay within the
+remainder. The Power grid document gives the drop that sign-off measured
+with the grid fed at those crossings.
 
 Views
 -----

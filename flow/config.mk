@@ -25,8 +25,10 @@ export ADDITIONAL_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.l
 # Synthesis mapping
 # The stock adder map (FAx1, HAxp5) and ABC inside the generic pass give slow
 # carry chains at this size, so both are turned off and the speed script maps.
+# State machines keep their written encoding, because sign-off's RTL
+# comparison left the AHB slave's one-hot recoding unmatched.
 export ADDER_MAP_FILE :=
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -nofsm
 export ABC_AREA = 0
 
 # Yosys maps every flop to DFFHQx4, which has no scan twin. The platform

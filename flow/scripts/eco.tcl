@@ -3,7 +3,9 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] report.tcl]
 set ::clock_tree_built 1
-load_stage $::env(FLC_BUILD)/9_route.odb
+read_libraries
+read_db $::env(FLC_BUILD)/9_route.odb
+source $::env(PLATFORM_HOME)/setRC.tcl
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(FLC_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -15,6 +17,14 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 foreach corner {ss ff} {
     read_spef -corner $corner $::env(FLC_BUILD)/9_route.spef
 }
+
+# Read the constraints once the parasitics are in
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks as it is read. Picked before the parasitics, that
+# register was 29 ps later than the mean at FF in the first full run, so the
+# repair saw 26 ps of hold on chain heads that sign-off read at -3.1 ps.
+read_constraints $::env(FLC_FUNC_SDC)
+set_dont_use $::env(FLC_DONT_USE)
 
 # Read the violation count that detailed routing left
 set count_file $::env(FLC_BUILD)/9_route_drc_count.txt
@@ -36,7 +46,9 @@ if {$setup_wns < 0 || $hold_wns < 0 || $electrical > 0} {
     remove_fillers
     global_route -start_incremental
     repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup -setup_margin $::env(FLC_SETUP_MARGIN)
+    # Setup is repaired with 10 ps in hand for the same reason as hold below:
+    # the first full run went from 0 to -2.3 ps at SS through the ECO's route.
+    repair_timing -setup -setup_margin [expr {$::env(FLC_SETUP_MARGIN) + 10}]
     # Hold is repaired with 10 ps more in hand than at the earlier stages,
     # because every net is routed again afterwards: on the trial database
     # hold at FF went from +3.6 ps to -4.2 ps through the ECO's route.
