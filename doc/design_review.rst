@@ -120,19 +120,30 @@ F6   The AHB slave's state has no reset, so      minor     The reset branch read
      branch read that state, and a four-state              into the reset.
      simulation of the netlist kept
      ``hreadyout`` unknown after reset.
-F7   The shift constraints name the mailbox's    serious   Open. The exceptions must name the          signoff ``slack``, mode shift
-     core-side registers, but synthesis                    crossing by the hclk-side launch
-     dropped the name of one register that                 registers alone, or the register keep
-     samples the held address. Its hold in                 its name.
-     shift, timed across the two trees on
-     ``scan_clk``, misses by 59.4 ps at FF.
-F8   The hclk-side outputs are held in shift     minor     Open. Their shift budget must count from    signoff ``slack``, mode shift
-     against the mean ``scan_clk`` arrival,                the hclk tree, or the tree be balanced
-     which the core tree sets about 150 ps                 against the core tree in shift.
-     after the hclk tree, and miss hold by
-     48.2 ps at FF.
-F9   The power grid was derived with evenly      serious   Open. The grid must be strengthened         signoff ``ir``
-     loaded straps. The measured static drop               where the channels meet the macro rows.
-     is 4.48% against 2%, worst in the dn
-     row's west channel.
+F7   The shift constraints name the mailbox's    serious   The shift exceptions bound every path       signoff ``slack``, mode shift
+     core-side registers, but synthesis                    from an hclk-tree register to a core-tree
+     dropped the name of one register that                 register and back. The hclk tree's
+     samples the held address. Its hold in                 registers are found by name, and every
+     shift, timed across the two trees on                  other register is taken as the core
+     ``scan_clk``, misses by 59.4 ps at FF.                tree's.
+F8   The hclk-side outputs are held in shift     minor     Seven buffers ahead of the hclk clock       signoff ``slack``, mode shift
+     against the mean ``scan_clk`` arrival,                mux's scan input bring the hclk tree near
+     which the core tree sets about 130 ps                 the core tree's mean in shift. Functional
+     (SS) after the hclk tree, and miss hold               mode does not see them.
+     by 48.2 ps at FF.
+F9   The power grid was derived with evenly      serious   M5 and M6 straps every 5.4 um, M7 every     signoff ``ir``
+     loaded straps. The measured static drop               10.8 um, and the M5 offset chosen to put
+     is 4.48% against 2%, worst at the end of              a strap near the end of those rows. The
+     the west strip's rows, 10.4 um past the               derivation now sizes each layer for three
+     last M5 strap.                                        times the average current.
+F10  The ECO stage read its constraints before   minor     The ECO stage reads the parasitics first    flow log of the ECO stage against
+     the parasitics, so the register that the              and then the constraints. It then read      signoff ``slack``
+     port budgets count from was picked 29 ps              the first run's chain heads at -2.7 ps,
+     late at FF. The repair saw +26 ps of hold             where sign-off reads -3.1 ps.
+     on four chain heads that sign-off read at
+     -3.1 ps.
+F11  Synthesis re-encoded the AHB slave's        minor     Synthesis keeps each state machine's        signoff ``rtl``
+     state machine one-hot, and sign-off's                 written encoding (Yosys ``-nofsm``).
+     RTL comparison left its state and
+     outputs unmatched (82 registers).
 ===  ==========================================  ========  ==========================================  =====================================
