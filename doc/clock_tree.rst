@@ -15,6 +15,13 @@ free ones. The mux's select and scan-clock inputs come from the test pins at
 the east end of the south edge and are buffered every 100 um, so the
 scan-clock edge stays sharp in shift.
 
+The hclk tree is two levels deep and the core_clk tree about eight, so in
+shift, where ``scan_clk`` drives both, the hclk registers would clock about
+130 ps (SS) before the mean of the core_clk registers. Seven BUFx2 cells
+ahead of the hclk mux's scan-clock input take up most of that difference, so
+the AHB outputs meet hold in shift against the mean arrival. Functional mode
+does not pass through them.
+
 The ten macro clock pins are taken off the tree before it is built, and the
 ``decode_early`` registers are moved off it after, so that the builder
 balances only the unscheduled registers. Each scheduled group is then joined
@@ -54,6 +61,8 @@ Every register and macro must see the clock at most 350 ps after the edge
 at the pin, at every corner. The unscheduled core_clk registers must lie
 within 80 ps of each other, and each group must lie within 20 ps of its
 offset. The stage writes its own figures from estimated wires to
-``7_cts_schedule.rpt``. The figures that count are those of
+``7_cts_schedule.rpt``. The ECO stage sizes up the leaf buffers of every
+register that arrives later than 340 ps at SS on the routed database, which
+keeps the longest branches under the limit. The figures that count are those of
 ``scripts/check_clocks.tcl`` on the final routed database, with parasitics
 extracted from the routing, which ``make signoff_scripts`` runs.
