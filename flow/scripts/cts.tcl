@@ -79,7 +79,7 @@ lassign [$hclk_mux getLocation] mux_x mux_y
 for {set step 0} {$step < 7} {incr step} {
     insert_buffer -net [get_nets -of_objects $scan_input] -load_pins $scan_input \
         -buffer_cell BUFx2_ASAP7_75t_L -location [list [expr {$mux_x / 1000.0}] [expr {$mux_y / 1000.0}]] \
-        -buffer_name hclk_mux_B_delay -net_name hclk_mux_B_delay
+        -buffer_name hclk_mux_B_delay -net_name hclk_mux_B_delayed
 }
 detailed_placement
 foreach port {core_clk hclk} {

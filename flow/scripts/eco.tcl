@@ -65,10 +65,12 @@ if {$setup_wns < 0 || $hold_wns < 0 || $electrical > 0 || [dict size $late_leave
     foreach leaf [dict keys $late_leaves] {
         replace_cell [get_cells $leaf] BUFx16f_ASAP7_75t_SL
     }
-    repair_design -slew_margin 10 -cap_margin 10
-    # Setup is repaired with 10 ps in hand for the same reason as hold below:
-    # the first full run went from 0 to -2.3 ps at SS through the ECO's route.
-    repair_timing -setup -setup_margin [expr {$::env(FLC_SETUP_MARGIN) + 10}]
+    # Slew, capacitance and setup are repaired with margins that the full
+    # reroute below eats into: in the second full run, 10% of slew margin
+    # left 18 pins up to 45 ps over the 320 ps limit, and 10 ps of setup
+    # margin came out at -3.0 ps on a trace FIFO write.
+    repair_design -slew_margin 20 -cap_margin 20
+    repair_timing -setup -setup_margin [expr {$::env(FLC_SETUP_MARGIN) + 20}]
     # Hold is repaired with 10 ps more in hand than at the earlier stages,
     # because every net is routed again afterwards: on the trial database
     # hold at FF went from +3.6 ps to -4.2 ps through the ECO's route.
@@ -109,6 +111,20 @@ puts "eco: $violations routing violations"
 set count [open $::env(FLC_BUILD)/10_eco_drc_count.txt w]
 puts $count $violations
 close $count
+
+# Rename every net that is named like an instance
+# A SPEF reader takes a node NET:N of such a net for pin N of the instance,
+# and leaves the net without parasitics. The clock tree stage named the
+# hclk scan-clock delay chain so in the second full run.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+        incr renamed
+    }
+}
+puts "eco: $renamed nets renamed apart from instances"
 
 # Save before extraction, which drops the router's patches
 finish_stage $::env(FLC_BUILD)/10_eco.odb
