@@ -15,6 +15,8 @@ UTILIZATION = 53.0
 UTILIZATION_TOLERANCE = 1.0
 M4_PITCH_NM = 48
 ASPECT = 1.3
+# Outline fixed at RTL freeze
+FROZEN_DIE = (173.340, 225.450)
 MIN_CORE_WIDTH = 161.0
 KEEPOUT = 28.0
 ROW_END = 141.0
@@ -107,6 +109,8 @@ core_width, core_height = um(core.dx()), um(core.dy())
 insets = [um(core.xMin() - die.xMin()), um(core.yMin() - die.yMin()), um(die.xMax() - core.xMax()), um(die.yMax() - core.yMax())]
 check("outline", abs(die_height / die_width - ASPECT) < 0.005,
       f"die {die_width:.3f} x {die_height:.3f} um, height {die_height / die_width:.4f} times the width")
+check("frozen outline", abs(die_width - FROZEN_DIE[0]) < 0.0005 and abs(die_height - FROZEN_DIE[1]) < 0.0005,
+      f"die {die_width:.3f} x {die_height:.3f} um, fixed at {FROZEN_DIE[0]:.3f} x {FROZEN_DIE[1]:.3f} um")
 check("core width", core_width >= MIN_CORE_WIDTH, f"{core_width:.3f} um, at least {MIN_CORE_WIDTH}")
 check("core inset", all(1.0 <= inset < 1.3 for inset in insets), "insets " + ", ".join(f"{inset:.3f}" for inset in insets) + " um")
 

@@ -36,26 +36,18 @@ foreach inst [$block getInsts] {
 }
 puts [format "scan netlist: %.0f um2 of cells (%d flops as SDFH), %.0f um2 of macros" $cell_area $flops $macro_area]
 
-# Size the outline
-# The die is 1.3 times as tall as it is wide, and its core holds the cells
-# and macros at 53% utilization. The core is inset by 1 um, rounded up to the
-# site and row grid, and is at least 161 um wide, which the macro rows and the
-# east strip need.
+# Fix the outline
+# The outline was sized at RTL freeze from the scan netlist of commit
+# d7f230b: the die is 1.3 times as tall as it is wide, and its core, inset by
+# 1 um on the site and row grid, held the cells and macros at 53%. It stays
+# fixed from then on, whatever a later netlist's area.
 set site [[$db findMaster TAPCELL_ASAP7_75t_L] getSite]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
 set inset_x [expr {ceil(1.0 / $site_width) * $site_width}]
 set inset_y [expr {ceil(1.0 / $row_height) * $row_height}]
-set utilization 0.53
-set core_goal [expr {($cell_area + $macro_area) / $utilization}]
-set die_width [expr {ceil((161.0 + 2 * $inset_x) / $site_width) * $site_width}]
-while 1 {
-    set die_height [expr {round(1.3 * $die_width / $row_height) * $row_height}]
-    if {($die_width - 2 * $inset_x) * ($die_height - 2 * $inset_y) >= $core_goal} break
-    set die_width [expr {$die_width + $site_width}]
-}
-set die_width [expr {round($die_width * 1000) / 1000.0}]
-set die_height [expr {round($die_height * 1000) / 1000.0}]
+set die_width 173.340
+set die_height 225.450
 
 # Create the rows and tracks
 initialize_floorplan -site asap7sc7p5t \
