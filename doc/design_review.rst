@@ -146,4 +146,20 @@ F11  Synthesis re-encoded the AHB slave's        minor     Synthesis keeps each 
      state machine one-hot, and sign-off's                 written encoding (Yosys ``-nofsm``).
      RTL comparison left its state and
      outputs unmatched (82 registers).
+F12  The floorplan stage sized the outline       minor     The floorplan stage sets the outline        scripts/check_floorplan.py (CI)
+     from each new scan netlist. After the                 fixed at freeze, and the floorplan check
+     synthesis change of F11 it drew a die of              fails on any other die.
+     173.124 x 225.180 um, against the
+     173.340 x 225.450 um fixed at freeze.
+F13  A net named exactly like a buffer (the      serious   The clock tree stage names those nets       signoff ``parasitics``, ``equiv``,
+     hclk scan-clock delay chain) made Yosys               apart from their buffers, and the ECO       ``rtl``, ``gatesim``
+     refuse the final netlist and the SPEF                 stage renames any net that shares an
+     reader drop the nets' parasitics, so                  instance's name.
+     seven sign-off checks could not run.
+F14  With the straps of F9, the routed clock     serious   Open. The tree must be rebuilt for the      scripts/check_clocks.tcl, signoff
+     tree came out 47 ps slower than its                   new grid, starting with the trunk from      ``clocks``
+     estimate: insertion 397.6 ps at SS                    the root buffer.
+     against 350, skew 83.5 ps against 80,
+     and port registers up to 55 ps from the
+     mean against 50.
 ===  ==========================================  ========  ==========================================  =====================================

@@ -1,0 +1,101 @@
+Second full run to GDS and sign-off
+===================================
+
+``make signoff THREADS=8`` ran from a clean clone of commit b6e3b6a, with an
+empty ``build/``, in one invocation and without any change to the clone. It
+took 8,085 s to the verdict. Against the first full run it carries a denser
+power grid (M5 and M6 straps every 5.4 um, M7 every 10.8 um), shift
+constraints that bound every path between the two trees, seven buffers
+ahead of the hclk mux's scan-clock input, an ECO stage that reads its
+parasitics before its constraints and keeps 10 ps of setup in hand, and
+synthesis that keeps the state machines' encoding (Yosys ``-nofsm``).
+
+Stages
+------
+
+=============  =========  ========  ==========  ===========  ========  =====  ==========
+stage          time (s)   WNS SS    TNS SS      hold WNS FF  overflow  DRC    cell area
+                          (ps)      (ps)        (ps)                          (um2)
+=============  =========  ========  ==========  ===========  ========  =====  ==========
+synthesis      78         -         -           -            -         -      -
+placement      258        +106.7    0           -13.8        -         -      -
+clock tree     612        +35.3     0           +8.7         -         -      9,184
+global route   1,444      -24.7     -283.5      +8.7         0         -      9,306
+route          1,731      -52.4     -1,086.9    -4.4         -         0      9,306
+ECO            1,945      -3.0      -3.0        +12.1        -         0      9,759
+=============  =========  ========  ==========  ===========  ========  =====  ==========
+
+Synthesis gave 52,286 cells (sign-off counts 52,276 without buffers and
+ties). Global routing needed 29 extra iterations to clear the overflow.
+The ECO found the trace FIFO writes 52.4 ps short again and repaired them
+with 10 ps in hand, but the full reroute left one of them at -3.0 ps::
+
+    Startpoint: u_regs.trace_enable$_SDFF_PP0_
+    Endpoint: u_trace.fifo_q[2214]$_DFFE_PP_
+                          331.6  331.6   clock network delay (propagated)
+                          280.7 1280.7   clock network delay (propagated)
+                                  -3.0   slack (VIOLATED)
+
+``u_regs.trace_enable`` sits behind a configuration clock gate whose branch
+the tree builder padded with five delay buffers, and it launches 51 ps
+after the FIFO register that captures.
+
+Sign-off
+--------
+
+``signoff run signoff/flc.toml`` (signoff 1.6d) ended with::
+
+    SIGNOFF FAIL flc (not signed off): 17 passed; failed: gatesim, equiv, rtl, structure, crossings, power, ir, parasitics, slack, clocks, electrical, record; not applicable: lock, frozen, antenna, levels, faults
+
+The three hold rows of signoff/pending no longer fail: hold in functional
+mode, hold in shift and output hold in shift all pass at every corner.
+Most of the other failures have one cause. The clock tree stage named the
+nets of the hclk scan-clock delay chain exactly like the chain's buffers
+(``-buffer_name hclk_mux_B_delay -net_name hclk_mux_B_delay``). Yosys then
+refused the final netlist::
+
+    ERROR: Cannot add cell `\hclk_mux_B_delay8793' because a signal with the same name was already created
+
+so gatesim, equiv, rtl, structure, crossings, power and ir could not run,
+and the SPEF reader took the nets' nodes for pins of the buffers::
+
+    fail SS: 6 of 67875 loaded nets have no or partial parasitics (unrouted or open?): hclk_mux_B_delay8797, ...
+
+The scan shift script failed to build its bench for the same reason. The
+remaining failures are real:
+
+==============================  ===============================================================
+item                            figure and cause
+==============================  ===============================================================
+slack setup/func/SS             -3.0 ps, trace FIFO write, as above
+electrical slew/func/SS         18 pins over the 320 ps limit, worst 365 ps, after the ECO's
+                                reroute with 10% of slew margin
+clocks port_skew/func           8 port registers 53 to 55 ps from the mean against 50, worst
+                                ``u_dn_crc_check.link_state_q[0]``
+check_clocks                    insertion 397.6 ps at SS against 350, skew 83.5 ps against
+                                80, ``sram_early`` members up to 21 ps from -120 ps
+==============================  ===============================================================
+
+The clock tree is the larger problem. Its estimate at the clock tree stage
+was the same as in the first run (latest register 343.6 ps at SS in both),
+but after routing the latest register arrived 47 ps later than in the first
+run. The trunk from the root buffer to the tree's first buffer is 147 um
+long, against 132 um before, and its wire alone takes 42.9 ps with 130 ps
+of slew at the far end::
+
+    core_clk_root_buffer8783/Y (BUFx16f_ASAP7_75t_SL)   20.6    45.5
+    clkbuf_regs_0_core_clk/A (BUFx24_ASAP7_75t_SL)      42.9    88.4   (slew 129.6)
+
+The tree nets run on M5 to M7, which now carry twice as many straps, and
+they came out longer and more on M5. The tree must be rebuilt for the new
+grid before the insertion, skew and offset limits can be met.
+
+The floorplan stage also sized the outline afresh from the smaller scan
+netlist, to 173.124 x 225.180 um, although the outline was fixed at RTL
+freeze (173.340 x 225.450 um). Both this run and the ECO run below carry
+that smaller die. The floorplan stage now keeps the frozen outline, and
+the floorplan check fails on a die that differs from it.
+
+The project's scripts: check_area passed (hold buffers 9.00% of the cell
+area, SLVT 4.78%, utilization 52.93%), four_state passed, scan_shift could
+not build its bench, and check_clocks failed as above.
