@@ -41,30 +41,10 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 puts [format "eco: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF, %d slew or capacitance violations" \
     $setup_wns $hold_wns $electrical]
 
-# Find the leaf buffers of the latest registers
-# The insertion delay limit is 350 ps, and the first full run ended 0.8 ps
-# over it on a leaf with a long input wire. On that layout, one size up for
-# the leaves of every register later than 340 ps at SS took 4 ps off the
-# latest arrival, while sizing up their parents as well added 3 ps back.
-set late_leaves [dict create]
-foreach pin [all_registers -clock core_clk -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || $arrival <= 340} continue
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    set leaf [get_cells -of_objects $driver]
-    if {[get_property $leaf ref_name] eq $::env(FLC_CLOCK_BUFFER)} {
-        dict set late_leaves [get_full_name $leaf] $arrival
-    }
-}
-puts "eco: [dict size $late_leaves] clock leaves drive registers later than 340 ps at SS"
-
-if {$setup_wns < 0 || $hold_wns < 0 || $electrical > 0 || [dict size $late_leaves] > 0} {
+if {$setup_wns < 0 || $hold_wns < 0 || $electrical > 0} {
     # Repair, and legalize the new and resized cells
     remove_fillers
     global_route -start_incremental
-    foreach leaf [dict keys $late_leaves] {
-        replace_cell [get_cells $leaf] BUFx16f_ASAP7_75t_SL
-    }
     # Slew, capacitance and setup are repaired with margins that the full
     # reroute below eats into: in the second full run, 10% of slew margin
     # left 18 pins up to 45 ps over the 320 ps limit, and 10 ps of setup
