@@ -10,11 +10,13 @@ logic fills the band between them and the strip east of them.
 Outline
 -------
 
-The floorplan stage sums the area of the synthesized netlist with every
-DFFHQN flip-flop counted as the SDFH flip-flop that replaces it, adds the
-macros, and grows the die in site steps until the core holds that area at 53%.
-The core must also be at least 161 um wide, because the macro rows end at
-137.3 um and the east strip needs room for its share of the logic.
+The outline was sized at RTL freeze from the area of the synthesized netlist,
+with every DFFHQN flip-flop counted as the SDFH flip-flop that replaces it,
+and the macros: the die grew in site steps until the core held that area at
+53%. The core must also be at least 161 um wide, because the macro rows end
+at 137.3 um and the east strip needs room for its share of the logic. Since
+freeze the floorplan stage sets that outline as a fixed size, and the
+floorplan check fails on any other die.
 
 ================================  ===================
 item                              value
@@ -27,8 +29,9 @@ utilization at the floorplan      53.0% (52.95% placed)
 ================================  ===================
 
 These figures are for ``COMPARATORS`` = 8 on the frozen RTL, from the run of
-``make signoff`` at commit 6a61e04 (8 threads). The outline is fixed at RTL
-freeze.
+``make signoff`` at commit 6a61e04 (8 threads). Synthesis has kept the state
+machines' encoding since commit 8e69050, which takes the cells of the scan
+netlist to 8,255 um2 and the utilization at the fixed outline to 52.8%.
 
 Regions
 -------

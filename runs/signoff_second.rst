@@ -99,3 +99,26 @@ the floorplan check fails on a die that differs from it.
 The project's scripts: check_area passed (hold buffers 9.00% of the cell
 area, SLVT 4.78%, utilization 52.93%), four_state passed, scan_shift could
 not build its bench, and check_clocks failed as above.
+
+ECO runs on the second run's route
+----------------------------------
+
+A third clone of commit 7162fb2 ran ``make signoff THREADS=6`` beside the
+second run. Its stages up to detailed routing gave the same databases and
+figures as the second run. Its ECO stage was stopped twice. The first time,
+26 minutes in, so that the stage could pick up the fixes above (commit
+2616ef4: slew and setup margins of 20% and 20 ps, nets renamed apart from
+instances). The second time, after 65 minutes, because the incremental
+global route after the repair had not ended. That ECO also sized up the
+clock leaves of every register later than 340 ps at SS, which were 250
+on this tree against 40 on the first run's, and the incremental global
+route of their clock nets on the strap-laden M5 to M7 did not converge::
+
+    eco: 250 clock leaves drive registers later than 340 ps at SS
+    eco: 61675 nets to route again
+    (no further output for 40 minutes, FastRouteCore::mazeRouteMSMD)
+
+The step was taken out (commit 6e27ba0), and the ECO stage of that commit
+then ran on the second run's clone, where every stage up to detailed
+routing is the second run's, with ``make signoff THREADS=8``. The same
+incremental global route took under a minute without the leaf sizing.
