@@ -66,3 +66,24 @@ register that arrives later than 340 ps at SS on the routed database, which
 keeps the longest branches under the limit. The figures that count are those of
 ``scripts/check_clocks.tcl`` on the final routed database, with parasitics
 extracted from the routing, which ``make signoff_scripts`` runs.
+
+Shift mode
+----------
+
+In shift, ``scan_clk`` drives both trees, so the paths between the hclk and
+the core_clk registers are timed within one clock. The shift constraints
+bound each of them to 1 ns without latency, as in functional mode, and cut
+their hold check (constraints/shift.sdc, section Crossings). The cut is
+safe for this reason. ``scan_mode`` and ``scan_en`` are held at 1 for the
+whole of shift. Every scanned flip-flop is an SDFH whose SE pin the scan
+stage joins to ``scan_en``, and with SE at 1 its next state is its SI pin,
+whatever its D pin holds. No chain crosses between the trees (chain 15
+holds the hclk registers alone, which the floorplan and scan check holds),
+so every path between the trees ends at a D pin, either of a scanned
+flip-flop or of a synchronizer's first stage. The first kind changes no
+state in shift. A synchronizer's state reaches other flip-flops only
+through their D pins, so it cannot change the shifted data either. The
+scan shift simulation of the final netlist (scripts/scan_shift.sh) flushes
+a pattern through every chain with ``scan_en`` at 1 and fails on any wrong
+bit.
+

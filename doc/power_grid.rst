@@ -81,5 +81,10 @@ session (analyze_power_grid, the same instance powers and feed points) to
 size the change. Halving the M5 pitch alone gave 2.74% on VDD, M5 at 5.4 um
 with M7 at 10.8 um gave 2.14%, and the same with the M5 offset moved into
 the rows' ends gave 1.90%. The grid above, with M6 at 5.4 um as well, gave
-1.27% on VDD and 1.35% on VSS. These trial figures are not sign-off's; the
-runs table gives sign-off's figure for each full run.
+1.27% on VDD and 1.35% on VSS. These trial figures are not sign-off's.
+
+Sign-off read the grid above on the ECO run on the second full run's route
+(runs/signoff_second.rst): 98.2 mW for the workload and a drop of 1.21%
+(7.6 mV) on VDD and 1.10% (6.9 mV) on VSS, within the 2% limit. The grid
+doubled the straps on M5 to M7, which the clock tree also uses, and the
+routed tree came out slower than its estimate (review table, F14).

@@ -21,4 +21,7 @@ first global route          d4f2348  global route        -19.6     -1,076.5   +7
 trial route                 d4f2348  detailed route      -21.4     -570.4     +3.6        0         0     9,124          route_trial.rst
 first full run, route       6a61e04  detailed route      -74.7     -967.0     +0.9        0         0     9,301          signoff_first.rst
 first full run, ECO         ccd8228  ECO and finish      -2.3      -3.6       +16.7       0         0     9,741          signoff_first.rst
+second full run, route      b6e3b6a  detailed route      -52.4     -1,086.9   -4.4        0         0     9,306          signoff_second.rst
+second full run, ECO        b6e3b6a  ECO and finish      -3.0      -3.0       +12.1       0         0     9,759          signoff_second.rst
+ECO on second route         6e27ba0  ECO and finish      +10.9     0          -21.2       0         0     9,768          signoff_second.rst
 ==========================  =======  ==================  ========  =========  ==========  ========  ====  =============  ==========================

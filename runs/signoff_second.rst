@@ -122,3 +122,75 @@ The step was taken out (commit 6e27ba0), and the ECO stage of that commit
 then ran on the second run's clone, where every stage up to detailed
 routing is the second run's, with ``make signoff THREADS=8``. The same
 incremental global route took under a minute without the leaf sizing.
+
+That ECO (1,952 s) inserted 99 buffers for slew with 20% of margin, resized
+70 cells for setup with 20 ps in hand and inserted 6,178 hold buffers. It
+renamed the six delay-chain nets, and the reroute was clean::
+
+    eco: setup WNS -52.4 ps at SS, hold WNS 0.2 ps at FF, 25 slew or capacitance violations
+    eco: 0 routing violations
+    eco: 6 nets renamed apart from instances
+    figures: eco setup_wns_ss 10.9 setup_tns_ss 0.0 hold_wns_ff -21.2 hold_tns_ff -21.2 cell_area_um2 9768 hold_buffer_pct 8.82 drc_count 0
+
+Setup now holds 10.9 ps, but one chain link misses hold by 21.2 ps at FF.
+Its capturing register's clock arrives 76 ps after the launching one's,
+although both sit in ``u_dn_unpack``::
+
+    206.8  clock network delay (propagated)   u_dn_unpack.records_q[28]$_SDFF_PN0_/CLK
+    282.9  clock network delay (propagated)   u_dn_unpack.records_q[25]$_SDFF_PN0_/CLK
+    -21.2  slack (VIOLATED)
+
+The repair had left every hold path at least 20 ps in hand, so this link
+lost 41 ps through the reroute. Its data path is two hold buffers beside
+the registers, and the ECO stage takes the wires off every signal net,
+clock nets included, so the likely cause is a clock net routed anew. The
+run does not show the clock arrivals before the reroute. The ECO should
+keep the clock nets' wires.
+
+Sign-off of the ECO run
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The views and ``signoff run signoff/flc.toml`` (8 threads) then read that
+ECO's final database and ended with::
+
+    SIGNOFF FAIL flc (not signed off): 23 passed; failed: ir, slack, clocks, electrical, record; open: rtl; not applicable: lock, frozen, antenna, levels, faults
+    figures: ... power_mw=98.213 period_ns=1 setup_slack_ns=0.010913 hold_slack_ns=-0.021188 ...
+
+The ``ir`` failure is two pending rows that no longer fail: the static drop
+is 1.21% (7.6 mV) on VDD and 1.10% (6.9 mV) on VSS at 98.2 mW, against 4.48%
+and 4.30% in the first run. Setup, the shift hold and the shift output
+hold rows no longer fail either. Structure, equivalence, crossings,
+parasitics, power and gate-level simulation pass now that the netlist
+reads again.
+
+==============================  ===============================================================
+item                            figure and cause
+==============================  ===============================================================
+slack hold/func, hold/shift     -21.2 ps at FF and -7.7 ps at TT, the chain link above
+electrical slew                 5 pins up to 368 ps against 320, after the reroute with 20% of
+                                slew margin
+clocks port_skew/func           ``u_dn_crc_check.link_state_q[0]`` 52.1 ps from the mean at SS
+                                and 50.3 ps at TT, against 50
+rtl registers                   ``u_regs.error_stage_q`` differs, because a register in its
+                                fan-in (``_90081_``) has no name and no partner in the RTL.
+                                The state machines match now
+==============================  ===============================================================
+
+The project's scripts on the same database:
+
+==============================  ===============================================================
+script                          result
+==============================  ===============================================================
+scripts/check_clocks.tcl        FAIL: insertion 395.5 ps at SS (late, with OCV), 290.9 ps at
+                                FF; skew 83.2 ps at SS, 77.6 ps at FF; sram_early mean
+                                -112.9 ps with members -123.3 to -98.1 ps at SS; decode_early
+                                -50.3 ps at SS, -33.3 ps at FF
+scripts/check_area.tcl          pass: hold buffers 8.99% of cell area, SLVT 4.87% of cells,
+                                utilization 52.93%
+scripts/scan_shift.sh           pass: 16 chains, 10,659 flops, 769 shift cycles
+scripts/four_state.sh           pass
+==============================  ===============================================================
+
+signoff/pending lists each miss above with its figure. Not done in this
+record: a full run of the latest commit, on the frozen outline, and a clock
+tree built for the denser grid.

@@ -11,96 +11,101 @@ AHB-Lite slave on a 400 MHz clock.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the final GDS of the first full run (`make signoff` from a
-clean clone of commit 6a61e04, drawn by `flow/scripts/layout_image.py`): the
-dn macro row along the north edge, the up row along the south edge, the flit
-pins on the west edge and the keep-out in the south-west corner. The
-macros have no layout in the kit and are drawn as their outlines.
+The picture is the final GDS of the ECO run on the second full run's route
+(stages to detailed routing from commit b6e3b6a, ECO and finish from commit
+6e27ba0, drawn by `flow/scripts/layout_image.py`): the dn macro row along the
+north edge, the up row along the south edge, the flit pins on the west edge
+and the keep-out in the south-west corner. The macros have no layout in the
+kit and are drawn as their outlines.
 
 **Status: not signed off.** The design is routed to GDS with no routing
-violation, and the whole sign-off has run in both modes. With the misses
-listed in signoff/pending it ends in SIGNOFF OPEN, with 25 checks passed
-and `rtl`, `ir` and `slack` open (commit c954c79, recorded in
-runs/signoff.csv). It misses setup by 2.3 ps at SS on three trace FIFO
-endpoints, hold by 3.1 ps at FF on four chain heads, hold in scan shift on
-six mailbox paths and 34 hclk-side outputs, the static IR drop limit (4.5%
-against 2%), register matching against the RTL in the AHB slave, and the
-clock insertion limit by 0.8 ps. Each miss stands in
-signoff/pending with its figure and cause. Figures below come from the run
-recorded in runs/signoff_first.rst unless the table says otherwise.
+violation, and the whole sign-off has run in both modes. The latest
+recorded run (runs/signoff_second.rst, runs/signoff.csv) ends in SIGNOFF
+FAIL only on the rows that signoff/pending lists, with 23 checks passed and
+`rtl`, `slack`, `clocks` and `electrical` open. Setup, the static IR drop,
+equivalence, gate-level simulation, crossings, power, DRC and LVS pass.
+The main open item is the clock tree: on the denser power grid the routed
+tree came out 47 ps slower than its estimate, so insertion (395.5 ps),
+skew (83.2 ps), the `sram_early` offsets and the port-register skew miss
+their limits. One chain link misses hold by 21.2 ps at FF and five pins
+miss the slew limit, both after the ECO's full reroute. Figures below come
+from that run unless the table says otherwise.
 
 ## RTL freeze
 
 The RTL is frozen at commit d7f230b, the last change to `rtl/`. At freeze
-`COMPARATORS` is 8, synthesis gives 52,591 standard cells and the ten
+`COMPARATORS` is 8, synthesis gave 52,591 standard cells and the ten
 macros, and the scan netlist at 53% utilization with a height 1.3 times the
-width gives a die of 173.340 x 225.450 um (core 171.288 x 223.290 um). The
-outline is fixed from here on. An RTL change after freeze needs a reason from
-a report, a review or a failing test, and the first candidate is the trace
-FIFO write path, which detailed routing left 74.7 ps short before the ECO.
+width gave a die of 173.340 x 225.450 um (core 171.288 x 223.290 um). The
+outline is fixed from here on, and the floorplan stage sets it as a fixed
+size. Since commit 8e69050 synthesis keeps the state machines' written
+encoding, because sign-off's RTL comparison could not match the AHB slave's
+one-hot recoding. That gives 52,286 cells and 52.8% utilization at the
+fixed outline. An RTL change after freeze needs a reason from a report, a
+review or a failing test. The first candidate is the trace FIFO write path,
+which detailed routing leaves about 52 ps short before the ECO, because
+`u_regs.trace_enable` launches late from a gated clock branch.
+
+Note that the second full run and its ECO run still carry a die of
+173.124 x 225.180 um, which the floorplan stage sized from the smaller
+netlist before it was made to keep the frozen outline (commit 0123c6e).
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS | 0 ps, 5% OCV, 30 ps uncertainty | -2.3 ps on 3 of 33,319 endpoints (func); shift met | signoff `slack`, runs/signoff_first.rst |
-| hold at FF | 0 ps, 10 ps uncertainty | -3.1 ps on 4 endpoints (func); -59.4 ps on 6 endpoints and -48.2 ps on 34 outputs (shift) | signoff `slack` |
-| routing | no violation | 0 after detailed route and after the ECO | signoff `routing`, runs/signoff_first.rst |
+| setup at SS | 0 ps, 5% OCV, 30 ps uncertainty | +10.9 ps (func); shift met | signoff `slack`, runs/signoff_second.rst |
+| hold at FF | 0 ps, 10 ps uncertainty | -21.2 ps on 1 of 33,216 endpoints, a chain link (func and shift); -7.7 ps at TT (miss) | signoff `slack` |
+| routing | no violation | 0 after detailed route and after the ECO | signoff `routing`, `drc` |
 | throughput | 2000 flits per 1000 cycles | 2001 (`FIGURE flits_per_kcycle`) | signoff `bench` |
 | flit-to-trigger latency | at most 8 cycles | 6 cycles | bench `workload` |
-| size | about 50,000 instances | 52,591 cells at synthesis, `COMPARATORS` = 8 | signoff `size` |
-| SLVT share | at most 28% of cells | 4.76% | scripts/check_area.tcl |
-| hold buffers | under 10% of cell area | 8.40% | scripts/check_area.tcl |
-| utilization at floorplan | 53% | 52.95% placed | scripts/check_area.tcl, doc/floorplan.rst |
-| core width | at least 161 um | 171.29 um | doc/floorplan.rst |
-| region density before the tree | at most 60% | 48.7% (middle band) | doc/floorplan.rst |
-| clock insertion delay | at most 350 ps | 350.8 ps at SS (late, with OCV), 248.8 ps at FF (miss) | scripts/check_clocks.tcl |
-| core_clk skew outside the groups | at most 80 ps | 55.3 ps at SS, 53.1 ps at FF | scripts/check_clocks.tcl |
-| `sram_early` offset | -120 ps within 20 ps | -121.0 ps at SS, -82.0 ps at FF (target -81.8 ps) | scripts/check_clocks.tcl |
-| `decode_early` offset | -50 ps within 20 ps | -47.2 ps at SS, -32.2 ps at FF (target -34.1 ps) | scripts/check_clocks.tcl |
-| scan shift | every chain flushes | 16 chains, 10,661 flops | scripts/scan_shift.sh |
+| size | about 50,000 instances | 52,286 cells at synthesis, `COMPARATORS` = 8 | signoff `size` |
+| SLVT share | at most 28% of cells | 4.87% | scripts/check_area.tcl |
+| hold buffers | under 10% of cell area | 8.99% | scripts/check_area.tcl |
+| utilization at floorplan | 53% | 52.93% (on the 173.124 x 225.180 um die) | scripts/check_area.tcl |
+| core width | at least 161 um | 171.07 um | doc/floorplan.rst |
+| clock insertion delay | at most 350 ps | 395.5 ps at SS (late, with OCV), 290.9 ps at FF (miss) | scripts/check_clocks.tcl |
+| core_clk skew outside the groups | at most 80 ps | 83.2 ps at SS (miss), 77.6 ps at FF | scripts/check_clocks.tcl |
+| `sram_early` offset | -120 ps within 20 ps | mean -112.9 ps, members -123.3 to -98.1 ps at SS (miss) | scripts/check_clocks.tcl |
+| `decode_early` offset | -50 ps within 20 ps | -50.3 ps at SS, -33.3 ps at FF (target -35.0 ps) | scripts/check_clocks.tcl |
+| port registers | within 50 ps of the mean | 52.1 ps at SS (miss) | signoff `clocks` |
+| slew | 320 ps at SS | 5 pins up to 368 ps (miss) | signoff `electrical` |
+| scan shift | every chain flushes | 16 chains, 10,659 flops | scripts/scan_shift.sh |
 | four-state reset | no unknown control output | pass | scripts/four_state.sh |
 | coverage | 90% of lines and branches | 99.0% lines, 98.2% branches | signoff `coverage` |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff `mutants` |
-| static IR drop | at most 2% per rail | 4.48% on VDD, 4.30% on VSS at 97.7 mW (miss) | signoff `ir`, doc/power_grid.rst |
-| power | (no limit) | 97.7 mW at SS on the workload, macros at 35 mW as stated | signoff `power` |
+| static IR drop | at most 2% per rail | 1.21% on VDD, 1.10% on VSS at 98.2 mW | signoff `ir`, doc/power_grid.rst |
+| power | (no limit) | 98.2 mW at SS on the workload, macros at 35 mW as stated | signoff `power` |
 
 ## What is closed and what is open
 
-Closed with the run in runs/signoff_first.rst (commits 6a61e04 to c954c79,
-and the record says which stage read which): the specification, interface and
-review table; the RTL, frozen; the reference model, generated cases and
-Murphi models; the testbench with 99.0% line and 98.2% branch coverage; the
-constraints of both modes; every flow stage from synthesis to GDS, with the
-hand-off views (GDS, abstract LEF, Liberty for SS, TT and FF, netlist, SPEF
-and the SDC of both modes) from `make views`; and the sign-off checks listed
-as passed in runs/signoff_first.rst, among them equivalence, gate-level
-simulation, crossings, routing, DRC, LVS, power and the scan shift and
-four-state scripts.
+Closed with the runs in runs/signoff_first.rst and runs/signoff_second.rst:
+the specification, interface and review table; the RTL, frozen; the
+reference model, generated cases and Murphi models; the testbench with 99.0%
+line and 98.2% branch coverage; the constraints of both modes; every flow
+stage from synthesis to GDS, with the hand-off views (GDS, abstract LEF,
+Liberty for SS, TT and FF, netlist, SPEF and the SDC of both modes) from
+`make views`; one uninterrupted `make signoff` from a clean clone of a
+single commit (b6e3b6a) to a verdict in both modes; and the sign-off checks
+listed as passed in runs/signoff_second.rst, among them setup, the static
+IR drop, equivalence, gate-level simulation, crossings, routing, DRC, LVS,
+power and the scan shift and four-state scripts.
 
 Open, each with its row in signoff/pending:
 
-- setup at SS (-2.3 ps) on the trace FIFO write path, and hold at FF
-  (-3.1 ps) on four chain heads, both left by the ECO's full reroute, which
-  the ECO stage does not follow with a second repair;
-- hold in scan shift: the shift constraints name the mailbox crossing by
-  register, and miss a core register whose name synthesis dropped (-59.4 ps
-  at FF), and the hclk-side outputs are held against the mean scan_clk
-  arrival, which the core tree sets (-48.2 ps). The flow repairs no hold in
-  shift;
-- the static IR drop, 4.48% on VDD and 4.30% on VSS at 97.7 mW, against
-  the 1.4% that the grid derivation estimated, worst in the dn row's west
-  channel;
-- the register-by-register comparison with the RTL (signoff `rtl`), which
-  cannot match the AHB slave's state machine that synthesis re-encodes
-  one-hot, nor the mailbox registers loaded from its states;
-- clock insertion at SS, 0.8 ps over the limit on the trace FIFO registers;
-- one uninterrupted `make signoff` from a clean checkout of a single commit.
-  The recorded run was invoked twice, and commits were pulled into its
-  clone before the ECO and finish stages read them (runs/signoff_first.rst).
+- the clock tree: insertion, skew, the `sram_early` offsets and the
+  port-register skew, since the routed tree on the denser grid is 47 ps
+  slower than its estimate. The tree must be rebuilt for that grid;
+- hold at FF and TT on one chain link (-21.2 ps) and five slew misses,
+  both left by the ECO's full reroute, which also reroutes the clock nets;
+- the register comparison with the RTL (signoff `rtl`) on
+  `u_regs.error_stage_q`, whose fan-in holds a register that synthesis left
+  without a name;
+- a full run on the frozen outline, with the clock tree, ECO and
+  floorplan fixes made since commit b6e3b6a. The figures above are not
+  from the latest commit.
 
-The trace FIFO path and the shift hold are the next work. The Murphi models
-of the retry rules are run by `make model` outside CI.
+The Murphi models of the retry rules are run by `make model` outside CI.
 
 ## Using it
 
