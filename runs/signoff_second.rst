@@ -191,6 +191,13 @@ scripts/scan_shift.sh           pass: 16 chains, 10,659 flops, 769 shift cycles
 scripts/four_state.sh           pass
 ==============================  ===============================================================
 
-signoff/pending lists each miss above with its figure. Not done in this
+signoff/pending lists each miss above with its figure. With that list,
+``signoff run signoff/flc.toml --record`` (8 threads, from the project's
+checkout at commit 22c0179 on the same build) wrote runs/signoff.csv and
+ended with::
+
+    SIGNOFF OPEN flc (not signed off): 25 passed; open: rtl, slack, clocks, electrical; not applicable: frozen, antenna, levels, faults, record
+
+The lock check compared the locked limits and passed there. Not done in this
 record: a full run of the latest commit, on the frozen outline, and a clock
 tree built for the denser grid.

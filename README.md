@@ -20,9 +20,10 @@ kit and are drawn as their outlines.
 
 **Status: not signed off.** The design is routed to GDS with no routing
 violation, and the whole sign-off has run in both modes. The latest
-recorded run (runs/signoff_second.rst, runs/signoff.csv) ends in SIGNOFF
-FAIL only on the rows that signoff/pending lists, with 23 checks passed and
-`rtl`, `slack`, `clocks` and `electrical` open. Setup, the static IR drop,
+recorded run (runs/signoff_second.rst, recorded into runs/signoff.csv at
+commit 22c0179) ends in SIGNOFF OPEN, with 25 checks passed and `rtl`,
+`slack`, `clocks` and `electrical` open on the rows that signoff/pending
+lists. Setup, the static IR drop,
 equivalence, gate-level simulation, crossings, power, DRC and LVS pass.
 The main open item is the clock tree: on the denser power grid the routed
 tree came out 47 ps slower than its estimate, so insertion (395.5 ps),
