@@ -164,6 +164,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to SDFH after the floorplan and the chains stitched after global placement"
 
+# The decode of the constant LOCAL_PRESENT table is registered by synthesis
+# ahead of error_stage_q: an unnamed register (_90081_) takes the table's bit
+# for the next mailbox address, bits 7 to 2, and error_stage_q reads it.
+[[retimed]]
+registers = ["u_regs.error_stage_q"]
+reason = "synthesis registers the LOCAL_PRESENT lookup of the next mailbox address ahead of error_stage_q"
+
 # Shadow buffer macros
 [[macro]]
 name = "fakeram_256x128"
