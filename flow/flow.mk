@@ -144,7 +144,12 @@ $(FLC_BUILD)/9_route.odb: $(FLC_BUILD)/route.stamp
 $(FLC_BUILD)/eco.stamp: $(FLC_BUILD)/9_route.odb FORCE
 	$(call content_stamp,$< flow/scripts/eco.tcl $(REPORT_SCRIPTS) $(FLC_FUNC_SDC) $(FLC_SHIFT_SDC),$(CTS_SETTINGS))
 
-$(FLC_BUILD)/10_eco.odb: $(FLC_BUILD)/eco.stamp
+$(FLC_BUILD)/10_eco_1.odb: export FLC_ECO_ROUND = 1
+$(FLC_BUILD)/10_eco_1.odb: $(FLC_BUILD)/eco.stamp
+	$(call run_stage,flow/scripts/eco.tcl,eco_1)
+
+$(FLC_BUILD)/10_eco.odb: export FLC_ECO_ROUND = 2
+$(FLC_BUILD)/10_eco.odb: $(FLC_BUILD)/10_eco_1.odb
 	$(call run_stage,flow/scripts/eco.tcl,eco)
 
 # Fill, supply check, DEF and GDS
@@ -180,7 +185,7 @@ $(FLC_BUILD)/final.png: $(FLC_BUILD)/final.gds flow/scripts/layout_image.py
 # Figures of the stages that have run, with their elapsed time
 .PHONY: figures
 figures:
-	@for stage in cts grt route eco finish; do \
+	@for stage in cts grt route eco_1 eco finish; do \
 	    log=$(FLC_BUILD)/logs/$$stage.log; \
 	    test -f $$log || continue; \
 	    echo "$$(grep '^figures:' $$log | tail -n 1 | cut -d' ' -f2-) $$(grep '^elapsed_seconds' $$log | tail -n 1)"; \

@@ -118,49 +118,9 @@ report_cts
 detailed_placement
 estimate_parasitics -placement
 
-# Clock arrival of a pin at one corner in ps, midway between early and late
-proc clock_arrival {pin corner} {
-    set vertex [lindex [$pin vertices] 0]
-    set times {}
-    foreach side {min max} {
-        set paths [$vertex path_iterator rise $side]
-        while {[$paths has_next]} {
-            set path [$paths next]
-            if {[lindex [$path tag] 1] eq $corner} {
-                lappend times [$path arrival]
-            }
-        }
-        $paths finish
-    }
-    if {![llength $times]} {
-        error "no clock arrives at [get_full_name $pin] at $corner"
-    }
-    set seconds [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
-    return [expr {$seconds * 1e12}]
-}
-
-# Clock pins of the core_clk registers that no group schedules
-proc unscheduled_pins {} {
-    set pins {}
-    foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
-        set name [get_full_name $pin]
-        if {[string match u_*_crc_check.decode_early_* $name] || [string match *.u_macro/clk $name]} continue
-        lappend pins $pin
-    }
-    return $pins
-}
-
-# Mean, least and greatest arrival of a list of pins at one corner
-proc arrival_spread {pins corner} {
-    sta::worst_slack_cmd max
-    set times [lmap pin $pins {clock_arrival $pin $corner}]
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    return [list $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-}
-
 # Nets of the core_clk tree above its clock gates, with the arrival at SS of
-# their driver, which a scheduled group can be fed from. The buffers of the
-# groups themselves are left out.
+# their driver, which a scheduled group can be fed from. The groups' own
+# buffers are left out.
 proc tree_taps {root} {
     sta::worst_slack_cmd max
     set taps {}
@@ -175,7 +135,7 @@ proc tree_taps {root} {
                 lappend taps [list $net [clock_arrival $driver ss] $x $y]
                 continue
             }
-            if {![string match BUF* [[$inst getMaster] getName]] || [string match *_early_buffer [$inst getName]]} continue
+            if {![string match BUF* [[$inst getMaster] getName]] || [string match *_early_* [$inst getName]]} continue
             set output [$inst findITerm Y]
             if {[$output getNet] ne "NULL"} {
                 lappend queue [$output getNet]
@@ -204,13 +164,13 @@ proc group_error {name pins offset tap mean} {
 # are too far apart in time, the buffer is then sized, or swapped for a
 # delay cell, a step at a time towards the offset. The mean is taken once a
 # group, since one group moves it by about a picosecond.
-proc schedule_group {name pins offset location root} {
+proc schedule_group {name pins offset location root {flavour _L}} {
     set block [ord::get_db_block]
     set tolerance 4.0
-    set cells {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+    set cells {BUFx24 BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 
     # Create the buffer and move the pins to its net
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] ${name}_buffer]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t$flavour] ${name}_buffer]
     set group_net [odb::dbNet_create $block ${name}_clock]
     $group_net setSigType CLOCK
     [$buffer findITerm Y] connect $group_net
@@ -277,18 +237,51 @@ proc schedule_group {name pins offset location root} {
             }
             incr index $step
             if {abs($error) <= $tolerance || $error * $step > 0 || $index < 0 || $index >= [llength $cells]} break
-            $buffer swapMaster [[ord::get_db] findMaster [lindex $cells $index]_ASAP7_75t_L]
+            $buffer swapMaster [[ord::get_db] findMaster [lindex $cells $index]_ASAP7_75t$flavour]
             set error [group_error $name $pins $offset $net $mean]
         }
-        $buffer swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+        $buffer swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t$flavour]
     }
     $input disconnect
     $input connect $best_net
-    $buffer swapMaster [[ord::get_db] findMaster ${best_cell}_ASAP7_75t_L]
-    if {abs($best_error) > 2 * $tolerance} {
+    $buffer swapMaster [[ord::get_db] findMaster ${best_cell}_ASAP7_75t$flavour]
+    # A group that the taps and cells leave more than 8 ps off is kept as it
+    # is, since the routed tree shifts the groups by up to 13 ps against the
+    # mean and sign-off judges the routed offsets. Beyond 40 ps the schedule
+    # has failed.
+    if {abs($best_error) > 40.0} {
         error [format "schedule %s: the nearest taps and cells leave %+.1f ps" $name $best_error]
     }
+    if {abs($best_error) > 2 * $tolerance} {
+        puts [format "schedule %s: the nearest taps and cells leave %+.1f ps" $name $best_error]
+    }
     puts [format "schedule %s: %s kept, error %+.1f ps" $name $best_cell $best_error]
+}
+
+# Size a group's buffer again on its tap, a step at a time towards the offset
+# Strengthened tap drivers and the other groups' wires move a group after it
+# was scheduled, which left the ten macros spread over 17 ps at SS.
+proc trim_group {name pins offset {flavour _L}} {
+    set inst [[ord::get_db_block] findInst ${name}_buffer]
+    set tap [[$inst findITerm A] getNet]
+    set cells {BUFx24 BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+    set index [lsearch $cells [regsub {_ASAP7_75t_.*$} [[$inst getMaster] getName] {}]]
+    set mean [lindex [arrival_spread [unscheduled_pins] ss] 0]
+    set error [group_error $name $pins $offset $tap $mean]
+    lassign [list $error $index] best_error best_index
+    set step [expr {$error > 0 ? -1 : 1}]
+    while {abs($error) > 2.0} {
+        incr index $step
+        if {$index < 0 || $index >= [llength $cells]} break
+        $inst swapMaster [[ord::get_db] findMaster [lindex $cells $index]_ASAP7_75t$flavour]
+        set error [group_error $name $pins $offset $tap $mean]
+        if {abs($error) < abs($best_error)} {
+            lassign [list $error $index] best_error best_index
+        }
+        if {$error * $step > 0} break
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $cells $best_index]_ASAP7_75t$flavour]
+    puts [format "trim %s: %s kept, error %+.1f ps" $name [lindex $cells $best_index] $best_error]
 }
 
 # Report the tree as built
@@ -298,17 +291,49 @@ puts [format "tree: unscheduled core_clk registers at SS from %.1f to %.1f ps, m
 # Schedule sram_early
 # Each macro gets its own buffer beside its clock pin, 120 ps before the
 # unscheduled mean at SS, so that the macros' 50 ps input hold is met at FF
-# without hold buffers. The taps near the root then carry the long macro
-# wires, whose drivers are strengthened below. A trunk buffer of the macros'
-# own between the rows was too late for them, a buffer at each tap instead
-# was up to 100 ps slower with a weak buffer driving the wire, and a line of
-# clock buffers from the root reached only -81 ps at the north row.
+# without hold buffers. The buffers hang on BUFx24 drivers of their own on
+# the root net: one for the south row beside the root buffer, and two for the
+# north row, its east and west halves, beside the register tree's first
+# buffer, where that net ends. Each driver loads the root net with one
+# input only. The buffers and their drivers are SLVT, since the north row's
+# macros are only just early enough. Hung on the register tree's first
+# buffer itself, the macro wires made every register about 23 ps later in
+# the second full run, with a BUFx24 for each macro at the tree's first
+# buffer the registers came 45 ps later, and with one driver for the whole
+# north row its macros were 9 to 17 ps late.
+set tree_root [get_cells clkbuf_regs_0_core_clk]
+if {[llength $tree_root] != 1} {
+    error "found [llength $tree_root] first buffers of the core_clk register tree, not 1"
+}
+set tree_root [sta::sta_to_db_inst $tree_root]
+if {[[$tree_root findITerm A] getNet] ne [sta::sta_to_db_net $core_root]} {
+    error "[$tree_root getName] is not on the core_clk root net"
+}
+set root_driver [sta::sta_to_db_inst [get_cells core_clk_root_buffer*]]
+foreach {row place} [list north_west $tree_root north_east $tree_root south $root_driver] {
+    set row_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL] core_clk_sram_early_${row}]
+    set row_net [odb::dbNet_create $block core_clock_sram_early_${row}]
+    $row_net setSigType CLOCK
+    [$row_root findITerm A] connect [sta::sta_to_db_net $core_root]
+    [$row_root findITerm Y] connect $row_net
+    $row_root setLocation {*}[$place getLocation]
+    $row_root setPlacementStatus PLACED
+}
+set middle [expr {[[$block getDieArea] yMax] / 2}]
+set centre [lindex [$tree_root getLocation] 0]
+set groups {}
 foreach pin $macro_pins {
     set iterm [sta::sta_to_db_pin $pin]
     set inst [$iterm getInst]
     set box [$iterm getBBox]
     set name [string map {. _} [regsub {\.u_macro$} [$inst getName] {}]]
-    schedule_group ${name}_sram_early [list $pin] -120.0 [list [$box xCenter] [$box yCenter]] $core_root
+    set row south
+    if {[$box yCenter] > $middle} {
+        set row [expr {[$box xCenter] > $centre ? "north_east" : "north_west"}]
+    }
+    schedule_group ${name}_sram_early [list $pin] -120.0 [list [$box xCenter] [$box yCenter]] \
+        [get_nets core_clock_sram_early_${row}] _SL
+    lappend groups [list ${name}_sram_early [list $pin] -120.0 _SL]
 }
 
 # Schedule decode_early
@@ -324,6 +349,7 @@ foreach direction {dn up} {
     set ys [lmap pin $pins {[[sta::sta_to_db_pin $pin] getBBox] yCenter}]
     set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
     schedule_group ${direction}_decode_early $pins -50.0 $centre $core_root
+    lappend groups [list ${direction}_decode_early $pins -50.0]
 }
 
 # Strengthen the tree buffers that drive a group's wire
@@ -347,39 +373,14 @@ foreach inst [$block getInsts] {
 }
 puts "tree: [llength $strengthened] tap drivers strengthened: $strengthened"
 
-# Legalize the group buffers
+# Legalize the group buffers, and size them again
+detailed_placement
+foreach group $groups {
+    trim_group {*}$group
+}
 detailed_placement
 
 # Write the measured schedule
-# Offsets are from the mean of the unscheduled core_clk registers at each
-# corner. The insertion delay is the latest arrival of any register or macro.
-proc write_schedule {file} {
-    set report [open $file w]
-    set groups [dict create sram_early {-120.0 *_sram_early_clock*} decode_early {-50.0 *_decode_early_clock*}]
-    foreach corner {ss ff} {
-        set unscheduled [unscheduled_pins]
-        lassign [arrival_spread $unscheduled $corner] mean least greatest
-        puts $report [format "%s: unscheduled core_clk registers %d, mean %.1f ps, spread %.1f to %.1f ps, skew %.1f ps" \
-            $corner [llength $unscheduled] $mean $least $greatest [expr {$greatest - $least}]]
-        dict for {group setting} $groups {
-            lassign $setting offset pattern
-            set pins [get_pins -of_objects [get_nets $pattern] -filter "direction == input"]
-            lassign [arrival_spread $pins $corner] group_mean group_least group_greatest
-            puts $report [format "%s: %-12s %3d pins, written %+.0f ps, measured %+.1f ps (%+.1f to %+.1f)" \
-                $corner $group [llength $pins] $offset [expr {$group_mean - $mean}] \
-                [expr {$group_least - $mean}] [expr {$group_greatest - $mean}]]
-        }
-        set all [concat [all_registers -clock [get_clocks core_clk] -clock_pins] [get_pins u_*_shadow_buffer.u_*.u_macro/clk]]
-        lassign [arrival_spread $all $corner] all_mean all_least all_greatest
-        puts $report [format "%s: core_clk insertion delay %.1f to %.1f ps" $corner $all_least $all_greatest]
-        set ahb [all_registers -clock [get_clocks hclk] -clock_pins]
-        lassign [arrival_spread $ahb $corner] ahb_mean ahb_least ahb_greatest
-        puts $report [format "%s: hclk registers %d, insertion delay %.1f to %.1f ps, skew %.1f ps" \
-            $corner [llength $ahb] $ahb_least $ahb_greatest [expr {$ahb_greatest - $ahb_least}]]
-    }
-    close $report
-    puts [exec cat $file]
-}
 write_schedule $::env(FLC_BUILD)/7_cts_schedule_before_repair.rpt
 
 # Time the ports against the built tree

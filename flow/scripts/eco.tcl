@@ -3,8 +3,26 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] report.tcl]
 set ::clock_tree_built 1
+
+# Choose the round
+# The first round repairs the routed database and routes every data net
+# again. The second repairs what the first round's extracted wires still
+# show, which the first could only estimate on the nets that it changed,
+# and routes only the nets that it changes. On the second full run's route,
+# a chain link that the first round left at +20 ps of hold came out at
+# -24 ps: a slew repair had put the flop's other loads behind a new buffer,
+# and the routed output net was far lighter than its estimate. The second
+# round brought it to +13.3 ps.
+set round $::env(FLC_ECO_ROUND)
+if {$round == 1} {
+    set start $::env(FLC_BUILD)/9_route
+    set result $::env(FLC_BUILD)/10_eco_1
+} else {
+    set start $::env(FLC_BUILD)/10_eco_1
+    set result $::env(FLC_BUILD)/10_eco
+}
 read_libraries
-read_db $::env(FLC_BUILD)/9_route.odb
+read_db $start.odb
 source $::env(PLATFORM_HOME)/setRC.tcl
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -15,7 +33,7 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 # drop the router's patches from the database, and the detailed router then
 # finds thousands of broken nets and crashes.
 foreach corner {ss ff} {
-    read_spef -corner $corner $::env(FLC_BUILD)/9_route.spef
+    read_spef -corner $corner $start.spef
 }
 
 # Read the constraints once the parasitics are in
@@ -27,7 +45,7 @@ read_constraints $::env(FLC_FUNC_SDC)
 set_dont_use $::env(FLC_DONT_USE)
 
 # Read the violation count that detailed routing left
-set count_file $::env(FLC_BUILD)/9_route_drc_count.txt
+set count_file ${start}_drc_count.txt
 if {[catch {string trim [exec cat $count_file]} violations] || ![string is integer -strict $violations]} {
     error "no violation count in $count_file"
 }
@@ -38,45 +56,100 @@ set hold_wns [worst_slack -corner ff -min]
 # The fanout count is left out, because it crashes this OpenROAD on the
 # extracted database (CheckFanouts::check) and the kit sets no fanout limit.
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts [format "eco: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF, %d slew or capacitance violations" \
-    $setup_wns $hold_wns $electrical]
+puts [format "eco round %d: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF, %d slew or capacitance violations" \
+    $round $setup_wns $hold_wns $electrical]
 
 if {$setup_wns < 0 || $hold_wns < 0 || $electrical > 0} {
-    # Repair, and legalize the new and resized cells
+    # Note each cell's master and place
     remove_fillers
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+
+    # Repair
     global_route -start_incremental
     # Slew, capacitance and setup are repaired with margins that the full
     # reroute below eats into: in the second full run, 10% of slew margin
     # left 18 pins up to 45 ps over the 320 ps limit, and 10 ps of setup
     # margin came out at -3.0 ps on a trace FIFO write.
-    repair_design -slew_margin 20 -cap_margin 20
-    repair_timing -setup -setup_margin [expr {$::env(FLC_SETUP_MARGIN) + 20}]
-    # Hold is repaired with 10 ps more in hand than at the earlier stages,
-    # because every net is routed again afterwards: on the trial database
-    # hold at FF went from +3.6 ps to -4.2 ps through the ECO's route.
-    repair_timing -hold -hold_margin [expr {$::env(FLC_HOLD_MARGIN) + 10}]
+    # The second round keeps half these margins, since it routes few nets.
+    set extra [expr {$round == 1 ? 20 : 10}]
+    repair_design -slew_margin $extra -cap_margin $extra
+    repair_timing -setup -setup_margin [expr {$::env(FLC_SETUP_MARGIN) + $extra}]
+    # Hold is repaired with 10 ps more in hand than at the earlier stages
+    # in the first round, because every data net is routed again afterwards:
+    # on the trial database hold at FF went from +3.6 ps to -4.2 ps through
+    # the ECO's route.
+    repair_timing -hold -hold_margin [expr {$::env(FLC_HOLD_MARGIN) + $extra - 10}]
+
+    # Legalize the new and resized cells around the others
+    # Every cell that kept its master is locked, so that the clock pins and
+    # their routed wires stay where the tree was timed.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+        if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
     detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
     check_placement -verbose
     global_connect
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+        lappend changed $name
+    }
+    puts "eco: [llength $locked] cells held in place, [llength $changed] new, resized or moved"
 
-    # Take the wires off every signal net
-    # Rerouting only the nets of new, resized or moved cells stopped the
-    # router on a pin without an access point (DRT-1231), on cells that had
-    # not changed, and again with the nets of every cell within 2 um of a
-    # change rerouted as well. Every signal net is therefore routed again
-    # from the updated global routes.
-    set rerouted 0
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr rerouted
+    # Take the wires off the data nets, and off the clock nets of changed cells
+    # In the first round every data net is routed again from the updated
+    # global routes, because rerouting only the nets of new, resized or moved
+    # cells stopped the router on a pin without an access point (DRT-1231),
+    # on cells that had not changed, in the first full runs. The clock nets
+    # keep their wires, so that the arrivals that the schedule was set
+    # against stay as routed. The second round, with far fewer changes,
+    # routes only the nets that it touched.
+    set touched [dict create]
+    foreach name $changed {
+        foreach iterm [[$block findInst $name] getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                dict set touched [[$iterm getNet] getName] 1
+            }
         }
     }
-    puts "eco: $rerouted nets to route again"
+    set rerouted 0
+    set kept 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        if {($round > 1 || [$net getSigType] eq "CLOCK") && ![dict exists $touched [$net getName]]} {
+            incr kept
+            continue
+        }
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+    puts "eco: wires taken off $rerouted nets, $kept nets keep theirs"
 
     # Route
-    global_route -end_incremental -congestion_report_file $::env(FLC_BUILD)/10_eco_congestion.rpt
-    detailed_route -output_drc $::env(FLC_BUILD)/10_eco_drc.rpt -verbose 1
+    # Should the router stop on a pin without an access point, every signal
+    # net is routed again.
+    global_route -end_incremental -congestion_report_file ${result}_congestion.rpt
+    if {[catch {detailed_route -output_drc ${result}_drc.rpt -verbose 1} message]} {
+        puts "eco: detailed route stopped ($message), routing every signal net again"
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        detailed_route -output_drc ${result}_drc.rpt -verbose 1
+    }
     set violations [detailed_route_num_drvs]
     if {![string is integer -strict $violations]} {
         error "no violation count from the detailed router"
@@ -88,7 +161,7 @@ if {$setup_wns < 0 || $hold_wns < 0 || $electrical > 0} {
     puts "eco: nothing to repair"
 }
 puts "eco: $violations routing violations"
-set count [open $::env(FLC_BUILD)/10_eco_drc_count.txt w]
+set count [open ${result}_drc_count.txt w]
 puts $count $violations
 close $count
 
@@ -107,10 +180,11 @@ foreach net [$block getNets] {
 puts "eco: $renamed nets renamed apart from instances"
 
 # Save before extraction, which drops the router's patches
-finish_stage $::env(FLC_BUILD)/10_eco.odb
+finish_stage $result.odb
 
 # Report with the routed wires extracted
-extract_routed $::env(FLC_BUILD)/10_eco.spef
+extract_routed $result.spef
+write_schedule ${result}_schedule.rpt
 report_design_area
-report_figures eco drc_count $violations
+report_figures eco_$round drc_count $violations
 report_paths

@@ -43,6 +43,7 @@ check_antennas
 
 # Report
 estimate_parasitics -global_routing
+write_schedule $::env(FLC_BUILD)/8_grt_schedule.rpt
 report_design_area
 report_figures grt overflow $overflow
 report_paths

@@ -36,6 +36,7 @@ finish_stage $::env(FLC_BUILD)/9_route.odb
 
 # Report with the routed wires extracted
 extract_routed $::env(FLC_BUILD)/9_route.spef
+write_schedule $::env(FLC_BUILD)/9_route_schedule.rpt
 report_design_area
 report_figures route drc_count $violations
 report_paths
