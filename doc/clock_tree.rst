@@ -7,15 +7,16 @@ Structure
 ``core_clk`` and ``hclk`` each enter on a south-edge pin and pass their
 ``flc_clock_mux`` (an SLVT AO21 cell, held at the pin), which selects
 ``scan_clk`` while ``scan_mode`` is high. An SLVT BUFx16f beside the mux
-drives the wire to the tree. The tree builder then makes both trees from SLVT BUFx12
-buffers, with clusters of up to 30 registers within 60 um, the wires
-estimated on M5,
-and the branches behind the configuration clock gates balanced against the
-free ones. The mux's select and scan-clock inputs come from the test pins at
-the east end of the south edge and are buffered every 100 um, so the
-scan-clock edge stays sharp in shift.
+drives the wire to the tree. The tree builder then makes both trees from
+SLVT BUFx12f buffers, with clusters of up to 40 registers within 60 um and
+the wires estimated on M5, and balances the branches behind the
+configuration clock gates against the free ones. With 40 registers a
+cluster the core_clk registers form 212 clusters, which the builder's
+H-tree covers in four levels. The mux's select and scan-clock inputs come
+from the test pins at the east end of the south edge and are buffered every
+100 um, so the scan-clock edge stays sharp in shift.
 
-The hclk tree is two levels deep and the core_clk tree about eight, so in
+The hclk tree is two levels deep and the core_clk tree about seven, so in
 shift, where ``scan_clk`` drives both, the hclk registers would clock about
 130 ps (SS) before the mean of the core_clk registers. Seven BUFx2 cells
 ahead of the hclk mux's scan-clock input take up most of that difference, so
@@ -24,12 +25,10 @@ does not pass through them.
 
 The ten macro clock pins are taken off the tree before it is built, and the
 ``decode_early`` registers are moved off it after, so that the builder
-balances only the unscheduled registers. Each scheduled group is then joined
-to the tree by a buffer of its own, as below. The group wires start at taps
-near the root, and each tree buffer that drives such a tap is then replaced
-by a BUFx24, which takes about 2 ps off every register's arrival. The nets between tree buffers
-are routed on M5 to M7 with twice the default spacing. The leaf nets keep
-the default rule on the same layers.
+balances only the unscheduled registers. Each scheduled group is then
+joined by a buffer of its own, as below. The nets between tree buffers are
+routed on M5 to M7 with twice the default spacing. The leaf nets keep the
+default rule on the same layers.
 
 Schedule
 --------
@@ -42,17 +41,29 @@ schedule).
 ================  =========  ===========================================================
 group             offset     how it is built
 ================  =========  ===========================================================
-``sram_early``    -120 ps    one buffer beside each macro's clock pin, fed from the tree
-                             net whose arrival gives the offset
+``sram_early``    -120 ps    one SLVT buffer beside each macro's clock pin, fed by an
+                             SLVT BUFx24 on the root net: one for the south row beside
+                             the root buffer, one for each half of the north row beside
+                             the register tree's first buffer
 ``decode_early``  -50 ps     one buffer for each direction's 21 registers, at their
-                             centre, fed the same way
+                             centre, fed from the tree net whose arrival gives the offset
 ================  =========  ===========================================================
 
-The clock tree stage chooses each group's tap from the arrivals at SS,
-measures the group once the buffer and its wire are in place, and then
-sizes the buffer, or swaps it for a delay cell, until the group is within
-4 ps of its offset. The offset is set at SS only, and the FF offsets follow
-from the cells' delays, which shrink to about 0.6 of their SS values.
+The macros lie up to 230 um of wire from the root at the south edge, and
+their clock pins load 25 fF each, so the wire and the pin, not the buffer
+stages, set their delay. Their drivers therefore sit on the root net itself,
+where they load the register tree with one input each, and each macro's own
+buffer drives only the short wire to its pin. The far macro of the north row
+(the CRC and sequence macro of the ``dn`` buffer) is only just early
+enough this way, at about -103 ps when the tree is built.
+
+The clock tree stage measures each group once its buffer and wire are in
+place, and sizes the buffer, or swaps it for a delay cell, until the group
+is within 4 ps of its offset. Once every group is in place and legalized,
+each buffer is sized again, because the later groups and the strengthened
+tap drivers move the earlier ones. The offset is set at SS only, and the FF
+offsets follow from the cells' delays, which shrink to about 0.7 of their
+SS values.
 
 Limits
 ------
@@ -60,12 +71,41 @@ Limits
 Every register and macro must see the clock at most 350 ps after the edge
 at the pin, at every corner. The unscheduled core_clk registers must lie
 within 80 ps of each other, and each group must lie within 20 ps of its
-offset. The stage writes its own figures from estimated wires to
-``7_cts_schedule.rpt``. The ECO stage sizes up the leaf buffers of every
-register that arrives later than 340 ps at SS on the routed database, which
-keeps the longest branches under the limit. The figures that count are those of
+offset. The flow writes the measured schedule after the clock tree stage
+(``7_cts_schedule.rpt``, from estimated wires), after global routing
+(``8_grt_schedule.rpt``), after detailed routing and after each ECO round
+(from extracted wires). The figures that count are those of
 ``scripts/check_clocks.tcl`` on the final routed database, with parasitics
 extracted from the routing, which ``make signoff_scripts`` runs.
+
+Measured schedule
+-----------------
+
+``scripts/check_clocks.tcl`` on the final database of the third full run
+(runs/signoff_third.rst), with OpenRCX parasitics. Offsets are midway
+between early and late arrivals, insertion is the late arrival with the 5%
+derate, and the FF target is the SS offset scaled by the ratio of the
+unscheduled means (0.697).
+
+=========================  ===================================  ===================================
+figure                     SS                                   FF
+=========================  ===================================  ===================================
+unscheduled registers      234.0 to 284.1 ps, mean 256.1 ps     153.8 to 207.1 ps, mean 178.4 ps
+core_clk skew              50.1 ps                              53.3 ps
+core_clk insertion         307.8 ps                             224.4 ps
+``sram_early``             -116.0 ps (-120.7 to -111.6),        -75.9 ps (-80.7 to -71.4),
+                           target -120                          target -83.6
+``decode_early``           -45.1 ps (-47.7 to -42.7),           -34.1 ps (-36.6 to -31.7),
+                           target -50                           target -34.8
+hclk insertion             103.7 ps, spread 3.8 ps              69.7 ps, spread 3.8 ps
+=========================  ===================================  ===================================
+
+The latest ``sram_early`` members are the two CRC and sequence macros at
+the east end of each row. This tree came out earlier once routed than its
+estimate at the clock tree stage (mean 278.4 ps, latest 299.0 ps there), so
+the routed offsets are close to the estimated ones. The second run's tree
+had done the opposite, with its latest register moving from 343.6 ps to
+395.5 ps with the derate.
 
 Shift mode
 ----------

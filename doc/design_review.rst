@@ -156,10 +156,24 @@ F13  A net named exactly like a buffer (the      serious   The clock tree stage 
      refuse the final netlist and the SPEF                 stage renames any net that shares an
      reader drop the nets' parasitics, so                  instance's name.
      seven sign-off checks could not run.
-F14  With the straps of F9, the routed clock     serious   Open. The tree must be rebuilt for the      scripts/check_clocks.tcl, signoff
-     tree came out 47 ps slower than its                   new grid, starting with the trunk from      ``clocks``
-     estimate: insertion 397.6 ps at SS                    the root buffer.
-     against 350, skew 83.5 ps against 80,
-     and port registers up to 55 ps from the
+F14  With the straps of F9, the routed clock     serious   SLVT BUFx12f tree buffers and clusters of   scripts/check_clocks.tcl, signoff
+     tree came out 47 ps slower than its                   40 registers (one H-tree level fewer),      ``clocks``; runs/clock_rework.rst
+     estimate: insertion 397.6 ps at SS                    and the macro buffers on drivers of their
+     against 350, skew 83.5 ps against 80,                 own on the root net, so that their wires
+     and port registers up to 55 ps from the               no longer load the register tree.
      mean against 50.
+F15  The ECO stage times the nets that it        serious   A second ECO round repairs what the first   flow log of both ECO rounds, signoff
+     changes on estimates. A chain link that               round's extracted wires show and routes     ``slack``
+     it left at +20 ps of hold came out at                 only the nets that it touches. Unchanged
+     -24.1 ps, and after its full reroute five             cells are locked and unchanged clock nets
+     pins were over the slew limit.                        keep their wires.
+F16  Synthesis registers the LOCAL_PRESENT       minor     ``u_regs.error_stage_q`` is listed as       signoff ``rtl``
+     lookup of the next mailbox address                    retimed, with that reason, in the
+     ahead of ``u_regs.error_stage_q`` in an               sign-off configuration.
+     unnamed register, and sign-off's RTL
+     comparison could not match it.
+F17  The seven scan-clock delay buffers of F8    minor     Open. About four buffers should go, and     signoff ``slack``, mode shift;
+     were sized for the second run's tree. With            the AHB outputs' hold in shift be checked   runs/signoff_third.rst
+     the faster tree of F14 the AHB inputs miss            again, from the clock tree stage on.
+     hold in shift by 34.7 ps at SS.
 ===  ==========================================  ========  ==========================================  =====================================

@@ -85,6 +85,9 @@ the rows' ends gave 1.90%. The grid above, with M6 at 5.4 um as well, gave
 
 Sign-off read the grid above on the ECO run on the second full run's route
 (runs/signoff_second.rst): 98.2 mW for the workload and a drop of 1.21%
-(7.6 mV) on VDD and 1.10% (6.9 mV) on VSS, within the 2% limit. The grid
-doubled the straps on M5 to M7, which the clock tree also uses, and the
-routed tree came out slower than its estimate (review table, F14).
+(7.6 mV) on VDD and 1.10% (6.9 mV) on VSS, within the 2% limit. On the third
+full run (runs/signoff_third.rst) it read 97.4 mW and a drop of 1.37%
+(8.64 mV) on VDD, worst at a clock leaf buffer, and 1.33% (8.35 mV) on VSS,
+worst at a macro's clock buffer beside the south row. The grid doubled the
+straps on M5 to M7, which the clock tree also uses, and the tree was
+rebuilt for it (review table, F14).

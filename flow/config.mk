@@ -51,8 +51,9 @@ export FLC_MIRROR_REGISTERS = u_retry_mirror.*
 # SLVT tree buffers keep the insertion delay near 330 ps at SS, against 415
 # in LVT. BUFx12f takes 5 to 7 ps a stage off BUFx12 at the tree's loads,
 # and 40 registers a cluster leave 212 clusters, which the builder's H-tree
-# covers in four levels rather than five: the latest register at SS came
-# 34 ps earlier on the same placement (289 against 323 ps).
+# covers in four levels rather than five. The latest register at SS came at
+# 289 ps as built, where BUFx12 and 30 registers a cluster had given 323 ps
+# on the second full run's placement.
 export FLC_CLOCK_BUFFER = BUFx12f_ASAP7_75t_SL
 export FLC_CLOCK_CLUSTER_SIZE = 40
 export FLC_CLOCK_CLUSTER_DIAMETER = 60

@@ -5,7 +5,8 @@ Every run that decided something has a record beside this table. Figures are
 at the slow corner (SS) for setup and at the fast corner (FF) for hold, with
 ideal clocks before the clock tree. Cell area is the placed design's area
 without the macros, taps included. Overflow and DRC are given once a run
-reaches global and detailed routing.
+reaches global and detailed routing. The two trials of commit b4247cc ran
+with its scripts changed as their record describes.
 
 ==========================  =======  ==================  ========  =========  ==========  ========  ====  =============  ==========================
 run                         commit   stage reached       WNS (ps)  TNS (ps)   hold WNS    overflow  DRC   cell area      record
@@ -24,4 +25,8 @@ first full run, ECO         ccd8228  ECO and finish      -2.3      -3.6       +1
 second full run, route      b6e3b6a  detailed route      -52.4     -1,086.9   -4.4        0         0     9,306          signoff_second.rst
 second full run, ECO        b6e3b6a  ECO and finish      -3.0      -3.0       +12.1       0         0     9,759          signoff_second.rst
 ECO on second route         6e27ba0  ECO and finish      +10.9     0          -21.2       0         0     9,768          signoff_second.rst
+ECO trial, second route     b4247cc  ECO, two rounds     +16.4     0          +13.3       0         0     9,768          clock_rework.rst
+clock tree trial, BUFx12f   b4247cc  global route        -68.9     -1,418.8   -6.2        0         -     9,433          clock_rework.rst
+third full run, route       537732b  detailed route      -10.6     -11.9      -3.4        0         0     9,281          signoff_third.rst
+third full run, ECO         537732b  ECO and finish      +27.7     0          +3.3        0         0     9,699          signoff_third.rst
 ==========================  =======  ==================  ========  =========  ==========  ========  ====  =============  ==========================

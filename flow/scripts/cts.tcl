@@ -107,8 +107,8 @@ foreach pin $macro_pins {
 
 # Build the core_clk and hclk trees
 # The builder finds the roots from the clocks and balances the branches
-# behind the clock gates. Clusters of up to 30 registers take one level off
-# the tree against the builder's own choice of 10.
+# behind the clock gates. Clusters of up to 40 registers leave few enough
+# clusters (212) for an H-tree of four levels.
 clock_tree_synthesis -root_buf $::env(FLC_CLOCK_BUFFER) -buf_list $::env(FLC_CLOCK_BUFFER) \
     -sink_clustering_enable -sink_clustering_size $::env(FLC_CLOCK_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(FLC_CLOCK_CLUSTER_DIAMETER) -repair_clock_nets -apply_ndr none

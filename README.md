@@ -11,26 +11,24 @@ AHB-Lite slave on a 400 MHz clock.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the final GDS of the ECO run on the second full run's route
-(stages to detailed routing from commit b6e3b6a, ECO and finish from commit
-6e27ba0, drawn by `flow/scripts/layout_image.py`): the dn macro row along the
-north edge, the up row along the south edge, the flit pins on the west edge
-and the keep-out in the south-west corner. The macros have no layout in the
-kit and are drawn as their outlines.
+The picture is the final GDS of the third full run (commit 537732b, drawn
+by `flow/scripts/layout_image.py`): the dn macro row along the north edge,
+the up row along the south edge, the flit pins on the west edge and the
+keep-out in the south-west corner. The macros have no layout in the kit and
+are drawn as their outlines.
 
-**Status: not signed off.** The design is routed to GDS with no routing
-violation, and the whole sign-off has run in both modes. The latest
-recorded run (runs/signoff_second.rst, recorded into runs/signoff.csv at
-commit 22c0179) ends in SIGNOFF OPEN, with 25 checks passed and `rtl`,
-`slack`, `clocks` and `electrical` open on the rows that signoff/pending
-lists. Setup, the static IR drop,
-equivalence, gate-level simulation, crossings, power, DRC and LVS pass.
-The main open item is the clock tree: on the denser power grid the routed
-tree came out 47 ps slower than its estimate, so insertion (395.5 ps),
-skew (83.2 ps), the `sram_early` offsets and the port-register skew miss
-their limits. One chain link misses hold by 21.2 ps at FF and five pins
-miss the slew limit, both after the ECO's full reroute. Figures below come
-from that run unless the table says otherwise.
+**Status: not signed off.** The third full run (runs/signoff_third.rst)
+went from a clean clone of commit 537732b to GDS and through the whole
+sign-off in both modes on the frozen outline. Recorded into
+runs/signoff.csv at commit e93b7c6, it ends in SIGNOFF OPEN with 28
+checks passed and only `slack` open, on one row, hold in shift mode:
+41 endpoints at SS miss by up to 34.7 ps, all of the reported paths from
+AHB inputs to hclk registers, because the seven scan-clock delay buffers
+ahead of the hclk clock mux were sized for the slower tree of the earlier
+runs. The project's own scripts pass: clock insertion, skew and the skew
+schedule, the area shares, the scan shift simulation and the four-state
+simulation. Figures below come from that run unless the table says
+otherwise.
 
 ## RTL freeze
 
@@ -43,68 +41,67 @@ size. Since commit 8e69050 synthesis keeps the state machines' written
 encoding, because sign-off's RTL comparison could not match the AHB slave's
 one-hot recoding. That gives 52,286 cells and 52.8% utilization at the
 fixed outline. An RTL change after freeze needs a reason from a report, a
-review or a failing test. The first candidate is the trace FIFO write path,
-which detailed routing leaves about 52 ps short before the ECO, because
-`u_regs.trace_enable` launches late from a gated clock branch.
-
-Note that the second full run and its ECO run still carry a die of
-173.124 x 225.180 um, which the floorplan stage sized from the smaller
-netlist before it was made to keep the frozen outline (commit 0123c6e).
+review or a failing test. None has been made.
 
 ## Targets
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS | 0 ps, 5% OCV, 30 ps uncertainty | +10.9 ps (func); shift met | signoff `slack`, runs/signoff_second.rst |
-| hold at FF | 0 ps, 10 ps uncertainty | -21.2 ps on 1 of 33,216 endpoints, a chain link (func and shift); -7.7 ps at TT (miss) | signoff `slack` |
-| routing | no violation | 0 after detailed route and after the ECO | signoff `routing`, `drc` |
+| setup at SS | 0 ps, 5% OCV, 30 ps uncertainty | +22.3 ps (func), +569.3 ps (shift) | signoff `slack`, runs/signoff_third.rst |
+| hold at FF | 0 ps, 10 ps uncertainty | +3.3 ps (func); shift -11.4 ps at FF, -20.6 ps at TT, -34.7 ps at SS (miss) | signoff `slack` |
+| routing | no violation | 0 after detailed route and after each ECO round | signoff `routing`, `drc` |
 | throughput | 2000 flits per 1000 cycles | 2001 (`FIGURE flits_per_kcycle`) | signoff `bench` |
 | flit-to-trigger latency | at most 8 cycles | 6 cycles | bench `workload` |
 | size | about 50,000 instances | 52,286 cells at synthesis, `COMPARATORS` = 8 | signoff `size` |
-| SLVT share | at most 28% of cells | 4.87% | scripts/check_area.tcl |
-| hold buffers | under 10% of cell area | 8.99% | scripts/check_area.tcl |
-| utilization at floorplan | 53% | 52.93% (on the 173.124 x 225.180 um die) | scripts/check_area.tcl |
-| core width | at least 161 um | 171.07 um | doc/floorplan.rst |
-| clock insertion delay | at most 350 ps | 395.5 ps at SS (late, with OCV), 290.9 ps at FF (miss) | scripts/check_clocks.tcl |
-| core_clk skew outside the groups | at most 80 ps | 83.2 ps at SS (miss), 77.6 ps at FF | scripts/check_clocks.tcl |
-| `sram_early` offset | -120 ps within 20 ps | mean -112.9 ps, members -123.3 to -98.1 ps at SS (miss) | scripts/check_clocks.tcl |
-| `decode_early` offset | -50 ps within 20 ps | -50.3 ps at SS, -33.3 ps at FF (target -35.0 ps) | scripts/check_clocks.tcl |
-| port registers | within 50 ps of the mean | 52.1 ps at SS (miss) | signoff `clocks` |
-| slew | 320 ps at SS | 5 pins up to 368 ps (miss) | signoff `electrical` |
+| SLVT share | at most 28% of cells | 4.75% | scripts/check_area.tcl |
+| hold buffers | under 10% of cell area | 8.75% | scripts/check_area.tcl |
+| utilization at floorplan | 53% | 52.80% (56.10% in the final layout) | scripts/check_area.tcl |
+| core width | at least 161 um | 171.288 um | doc/floorplan.rst |
+| clock insertion delay | at most 350 ps | 307.8 ps at SS (late, with OCV), 224.4 ps at FF | scripts/check_clocks.tcl |
+| core_clk skew outside the groups | at most 80 ps | 50.1 ps at SS, 53.3 ps at FF | scripts/check_clocks.tcl |
+| `sram_early` offset | -120 ps within 20 ps | mean -116.0 ps, members -120.7 to -111.6 ps at SS; -75.9 ps at FF (target -83.6 ps) | scripts/check_clocks.tcl |
+| `decode_early` offset | -50 ps within 20 ps | -45.1 ps at SS, -34.1 ps at FF (target -34.8 ps) | scripts/check_clocks.tcl |
+| port registers | within 50 ps of the mean | 28.2 ps at SS | signoff `clocks` |
+| slew | 320 ps at SS | 0 pins over, worst 297.6 ps | signoff `electrical` |
 | scan shift | every chain flushes | 16 chains, 10,659 flops | scripts/scan_shift.sh |
 | four-state reset | no unknown control output | pass | scripts/four_state.sh |
 | coverage | 90% of lines and branches | 99.0% lines, 98.2% branches | signoff `coverage` |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff `mutants` |
-| static IR drop | at most 2% per rail | 1.21% on VDD, 1.10% on VSS at 98.2 mW | signoff `ir`, doc/power_grid.rst |
-| power | (no limit) | 98.2 mW at SS on the workload, macros at 35 mW as stated | signoff `power` |
+| static IR drop | at most 2% per rail | 1.37% on VDD, 1.33% on VSS at 97.4 mW | signoff `ir`, doc/power_grid.rst |
+| power | (no limit) | 97.4 mW at SS on the workload, macros at 35 mW as stated | signoff `power` |
 
 ## What is closed and what is open
 
-Closed with the runs in runs/signoff_first.rst and runs/signoff_second.rst:
-the specification, interface and review table; the RTL, frozen; the
-reference model, generated cases and Murphi models; the testbench with 99.0%
-line and 98.2% branch coverage; the constraints of both modes; every flow
-stage from synthesis to GDS, with the hand-off views (GDS, abstract LEF,
-Liberty for SS, TT and FF, netlist, SPEF and the SDC of both modes) from
-`make views`; one uninterrupted `make signoff` from a clean clone of a
-single commit (b6e3b6a) to a verdict in both modes; and the sign-off checks
-listed as passed in runs/signoff_second.rst, among them setup, the static
-IR drop, equivalence, gate-level simulation, crossings, routing, DRC, LVS,
-power and the scan shift and four-state scripts.
+Closed with the runs in runs/: the specification, interface and review
+table; the RTL, frozen; the reference model, generated cases and Murphi
+models; the testbench with 99.0% line and 98.2% branch coverage; the
+constraints of both modes; every flow stage from synthesis to GDS, with the
+hand-off views (GDS, abstract LEF, Liberty for SS, TT and FF, netlist, SPEF
+and the SDC of both modes) from `make views`; one uninterrupted
+`make signoff` from a clean clone of a single commit (537732b) on the
+frozen outline to a verdict in both modes; and every sign-off check but
+`slack`, among them setup in both modes, functional hold, the clock tree
+and skew schedule, port skew, slew, the static IR drop, equivalence, the
+register comparison with the RTL, gate-level simulation, crossings, routing,
+DRC, LVS, power and the project's own scripts.
 
-Open, each with its row in signoff/pending:
+Open, with its row in signoff/pending:
 
-- the clock tree: insertion, skew, the `sram_early` offsets and the
-  port-register skew, since the routed tree on the denser grid is 47 ps
-  slower than its estimate. The tree must be rebuilt for that grid;
-- hold at FF and TT on one chain link (-21.2 ps) and five slew misses,
-  both left by the ECO's full reroute, which also reroutes the clock nets;
-- the register comparison with the RTL (signoff `rtl`) on
-  `u_regs.error_stage_q`, whose fan-in holds a register that synthesis left
-  without a name;
-- a full run on the frozen outline, with the clock tree, ECO and
-  floorplan fixes made since commit b6e3b6a. The figures above are not
-  from the latest commit.
+- hold in shift mode on the AHB inputs (-34.7 ps at SS, -20.6 ps at TT,
+  -11.4 ps at FF). The seven BUFx2 ahead of the hclk mux's scan-clock input
+  delay the hclk registers by about 133 ps at SS in shift, which matched
+  the old tree's mean, and the core tree's mean is now earlier. About four
+  of them should go, and the AHB outputs' hold in shift then be checked
+  again; that needs a run from the clock tree stage on.
+
+Weaknesses seen in the run: global routing took the trunk rule off one
+clock net (`clknet_0_core_clock_regs`, GRT-0273) to clear its overflow, so
+that net has the default spacing; and the two CRC and sequence macros are
+the latest `sram_early` members (-111.6 ps at SS), because the wire from the
+root sets their delay.
+
+Since commit 537732b only signoff/pending, the documents and comments in
+the clock tree stage and its settings changed.
 
 The Murphi models of the retry rules are run by `make model` outside CI.
 
@@ -121,7 +118,7 @@ project's sign-off), OpenROAD and OpenSTA, OpenROAD-flow-scripts in
 | `make signoff` | the whole flow to GDS, the hand-off views, `signoff run signoff/flc.toml` (every check, both modes, SS, TT and FF) and the project's own scripts; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make place` | synthesis and the flow stages through detailed placement into `build/flc/` |
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets |
-| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the stages after placement, each saving its database in `build/flc/` |
+| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the stages after placement, each saving its database in `build/flc/`; `eco` runs both ECO rounds |
 | `make signoff_scripts` | the project's own checks on the final database: clocks and schedule, area shares, scan shift, four-state reset simulation |
 | `make views` | the hand-off views from the final database into `build/flc/views/` |
 | `make power_sources` | regenerates signoff/flc.sources.toml, the supply feed points at the chip's M8 crossings, from the power grid |
