@@ -118,7 +118,13 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 puts [format "eco round %d: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF, %d slew or capacitance violations" \
     $round $setup_wns $hold_wns $electrical]
 
-if {$setup_wns < 0 || $hold_wns < 0 || $electrical > 0 || [dict size $slow]} {
+# Repair hold under 5 ps at FF as well
+# Flat timing at the top, with the top's clock wires and the loads on the
+# block's ports, can read hold inside the block a few ps worse than the
+# block alone. In the fourth full run the second round left a scan chain
+# link at +2.1 ps, which it did not repair because it was not negative.
+set hold_floor 5.0
+if {$setup_wns < 0 || $hold_wns < $hold_floor || $electrical > 0 || [dict size $slow]} {
     # Note each cell's master and place
     remove_fillers
     set before [dict create]
