@@ -17,16 +17,17 @@ the up row along the south edge, the flit pins on the west edge and the
 keep-out in the south-west corner. The macros have no layout in the kit and
 are drawn as their outlines.
 
-**Status: signed off.** `make signoff THREADS=8 SIGNOFF_ARGS=--record` at
-commit 6e90842 ended in SIGNOFF PASS, with 28 checks passed in both modes
-at SS, TT and FF, and the project's own scripts passed: clock insertion,
-skew and the skew schedule, the area shares, the scan shift simulation and
-the four-state simulation. It recorded runs/signoff.csv. The build it
-signed off is the fourth full run (runs/signoff_fourth.rst), which began
-in a clean clone of commit 0f193f8 and was resumed from the stage that
-changed after each of three fixes (global route, and twice the ECO stage).
-The stages before each resumed one kept results whose inputs had not
-changed. Figures below come from that run.
+**Status: signed off.** `make signoff THREADS=8`, run without a break in a
+clean clone of commit 5eb4f07 with an empty `build/`, ended in SIGNOFF
+PASS, with 29 checks passed in both modes at SS, TT and FF, and the
+project's own scripts passed: clock insertion, skew and the skew schedule,
+the area shares, the scan shift simulation and the four-state simulation.
+It took 2 h 13 min and gave exactly the figures that runs/signoff.csv holds
+from the fourth full run (runs/signoff_fifth.rst, runs/signoff_fourth.rst).
+Figures below come from that build. Commit 502d15d then made the ECO's
+second round repair hold under 5 ps at FF. Resumed from the first ECO round,
+it raised hold at FF from +2.1 ps to +10.7 ps in func and +10.1 ps in
+shift, and sign-off passed. A clean run of that commit has not yet ended.
 
 ## RTL freeze
 
@@ -82,14 +83,8 @@ project's own scripts passed. signoff/pending has no row.
 
 Open:
 
-- The signed-off build was resumed three times, as above, rather than made
-  in one uninterrupted `make signoff` from a clean clone of the final
-  commit. A clean run of commit 6e90842 (`make signoff THREADS=8`) gave
-  the same results through detailed routing: the same placed DEF, the same
-  schedules after the clock tree, global and detailed routing, and the
-  same extracted SPEF of the route apart from its date line. It was ended
-  with the session during the ECO's first round, so the ECO, finish and
-  sign-off of a clean run are not confirmed.
+- Commit 502d15d, the ECO's hold floor, was signed off only on a build
+  resumed from the first ECO round. A clean run of it has not yet ended.
 - Two mutants survive the bench (29 of 30 and 19 of 20 caught, against 26
   and 14 required), and sign-off's search did not prove either equivalent.
   By reasoning, neither shows at the ports, so no test is written for them.
@@ -104,7 +99,8 @@ Open:
   side reads the same word.
 
 Weaknesses seen in the run: the margins are thin in places. Hold is +2.1 ps
-at FF on a scan chain link in both modes, the latest `sram_early` macro is
+at FF on a scan chain link in both modes (+10.7 ps with the hold floor of
+commit 502d15d), the latest `sram_early` macro is
 16.2 ps from its scaled offset at FF against 20 allowed, and the register
 tree's first two buffers are LVT to get there. The macros' clock wires are
 routed where the global router puts them, so their delay moved by 15 ps
