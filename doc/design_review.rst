@@ -190,4 +190,9 @@ F20  One leaf clock net spread over 30 um gave   serious   The ECO stage moves t
      six registers 63.6 ps of clock slew at TT,            60 ps at SS to a copy of the leaf driver    runs/signoff_fourth.rst
      against sign-off's 60. A driver three                 among them and routes the nets again.
      sizes up still left 63.3 ps at SS.
+F21  The second ECO round repaired only a        minor     The second round also repairs hold under    signoff ``slack``;
+     negative slack, so a scan chain link                  5 ps at FF, to its usual 10 ps margin.      runs/signoff_fifth.rst
+     stayed at +2.1 ps of hold at FF, a margin             Resumed from the first round, it inserted
+     that flat timing at the top can use up.               5 buffers, and hold at FF came to
+                                                           +10.7 ps.
 ===  ==========================================  ========  ==========================================  =====================================
