@@ -70,7 +70,8 @@ Views
 
 ``make views`` writes the hand-off views from the final routed database
 into build/flc/views/: the GDS, an abstract LEF, Liberty for SS, TT and FF,
-the netlist, SPEF for each corner and the SDC of both modes. Each Liberty
+the netlist, one SPEF and the SDC of both modes. The kit's extraction rules
+have a single corner, so the one SPEF serves SS, TT and FF. Each Liberty
 view is written in an OpenROAD session with only its own corner loaded, from
 an SDC without driving cells, so the clock-to-output times of one corner do
 not leak into another. The Liberty views cover the functional mode only;
