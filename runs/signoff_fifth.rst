@@ -3,8 +3,8 @@ Fifth full run: clean runs to sign-off
 
 The fourth full run was signed off after it had been resumed three times
 (runs/signoff_fourth.rst). This run made the whole build once more, in one
-uninterrupted ``make signoff`` from a clean clone, and then tried a last
-hold repair in the ECO stage.
+uninterrupted ``make signoff`` from a clean clone, tried a last hold repair
+in the ECO stage, and made the build again from a clean clone with it.
 
 Clean run of commit 5eb4f07
 ---------------------------
@@ -79,3 +79,67 @@ hold at SS / TT / FF, shift     +20.4 / +11.4 /     +20.3 / +18.8 /
 hold buffers                    8.85%               8.86%
 latest ``sram_early`` at FF     16.2 ps late        16.2 ps late
 ==============================  ==================  ==================
+
+Clean run of commit 502d15d
+---------------------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` then ran in a fresh clone
+of commit 502d15d with an empty ``build/`` and an empty ``HOME``. It shared
+the machine with the end of the run above for its first 53 minutes, and with
+a CI run for its last 12, and took 2 h 26 min. It ended with::
+
+    SIGNOFF PASS flc: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+    === check_clocks: pass
+    === check_area: pass
+    === scan_shift: pass
+    === four_state: pass
+    signoff scripts passed
+
+``record`` is not applicable in a recording run. The run wrote
+runs/signoff.csv. Every sign-off figure equals that of the resumed trial
+above except the RTL simulation's time, so the hold floor repeats from a
+clean checkout too.
+
+=============  =========  ========  ==========  ===========  ========  =====  ==========
+stage          time (s)   WNS SS    TNS SS      hold WNS FF  overflow  DRC    cell area
+                          (ps)      (ps)        (ps)                          (um2)
+=============  =========  ========  ==========  ===========  ========  =====  ==========
+synthesis      82         -         -           -            -         -      -
+placement      381        -         -           -            -         -      -
+clock tree     1,303      +33.5     0           +9.8         -         -      9,206
+global route   443        +6.4      0           +9.9         0         -      9,266
+route          1,643      -0.0      0           +3.5         -         0      9,266
+ECO round 1    1,869      +30.5     0           +2.1         -         0      9,686
+ECO round 2    814        +31.9     0           +10.7        -         0      9,687
+finish         217        +20.7     0           +10.7        -         0      9,687
+sign-off       985        +31.4     0           +10.1        -         0      9,507
+=============  =========  ========  ==========  ===========  ========  =====  ==========
+
+Placement is global placement (322 s) and detailed placement (59 s). The
+second ECO round's time is mostly its detailed route of the five buffers'
+nets. The sign-off hold is the worst of both modes, on a scan input
+(``scan_in[2]`` to the SI pin of ``u_up_shadow_buffer.operand_slots_q[457]``
+in shift). In func the worst is +10.7 ps, from
+``u_up_shadow_buffer.operand_slots_q[441]`` to the SI pin of
+``u_trace.fifo_q[29]``.
+
+==============================  ==================  ==================  ===============
+figure                          clean run 5eb4f07   clean run 502d15d   limit
+==============================  ==================  ==================  ===============
+setup at SS, func / shift       +31.4 / +585.1 ps   +31.4 / +585.1 ps   0
+hold at FF, func / shift        +2.1 / +2.1 ps      +10.7 / +10.1 ps    0
+hold at TT, func / shift        +11.4 / +11.4 ps    +22.0 / +18.8 ps    0
+clock-pin slew at TT            50.3 ps             50.3 ps             60 ps
+port registers from the mean    32.0 ps (SS)        32.0 ps (SS)        50 ps
+core_clk insertion at SS        320.1 ps            320.1 ps            350 ps
+core_clk skew at SS / FF        52.7 / 56.5 ps      52.7 / 56.5 ps      80 ps
+latest ``sram_early`` at FF     16.2 ps late        16.2 ps late        20 ps
+hold buffers                    8.85% (9,976)       8.86% (9,981)       10%
+SLVT share                      4.69%               4.69%               28%
+static drop VDD / VSS           1.37 / 1.41%        1.37 / 1.41%        2%
+wire length                     698,292 um          698,299 um          -
+==============================  ==================  ==================  ===============
+
+Not run here: the Murphi models (``make model``), which run outside both CI
+and ``make signoff``. The two surviving mutants of the earlier runs survive
+again (29 of 30 and 19 of 20 caught).

@@ -11,23 +11,22 @@ AHB-Lite slave on a 400 MHz clock.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the final GDS of the fourth full run (commit 368ca66, drawn
-by `flow/scripts/layout_image.py`): the dn macro row along the north edge,
+The picture is the final GDS of the clean run of commit 502d15d (drawn by
+`flow/scripts/layout_image.py`): the dn macro row along the north edge,
 the up row along the south edge, the flit pins on the west edge and the
 keep-out in the south-west corner. The macros have no layout in the kit and
 are drawn as their outlines.
 
-**Status: signed off.** `make signoff THREADS=8`, run without a break in a
-clean clone of commit 5eb4f07 with an empty `build/`, ended in SIGNOFF
-PASS, with 29 checks passed in both modes at SS, TT and FF, and the
-project's own scripts passed: clock insertion, skew and the skew schedule,
-the area shares, the scan shift simulation and the four-state simulation.
-It took 2 h 13 min and gave exactly the figures that runs/signoff.csv holds
-from the fourth full run (runs/signoff_fifth.rst, runs/signoff_fourth.rst).
-Figures below come from that build. Commit 502d15d then made the ECO's
-second round repair hold under 5 ps at FF. Resumed from the first ECO round,
-it raised hold at FF from +2.1 ps to +10.7 ps in func and +10.1 ps in
-shift, and sign-off passed. A clean run of that commit has not yet ended.
+**Status: signed off.** `make signoff THREADS=8 SIGNOFF_ARGS=--record`,
+run without a break in a clean clone of commit 502d15d with an empty
+`build/`, ended in SIGNOFF PASS, with 28 checks passed in both modes at SS,
+TT and FF, and the project's own scripts passed: clock insertion, skew and
+the skew schedule, the area shares, the scan shift simulation and the
+four-state simulation. It took 2 h 26 min and recorded runs/signoff.csv.
+Figures below come from that run (runs/signoff_fifth.rst). An earlier
+clean run of commit 5eb4f07, without the ECO's hold floor, also passed and
+repeated the fourth full run's figures exactly. The commits after 502d15d
+change only records and documents.
 
 ## RTL freeze
 
@@ -46,14 +45,14 @@ review or a failing test. None has been made.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS | 0 ps, 5% OCV, 30 ps uncertainty | +31.4 ps (func), +585.1 ps (shift) | signoff `slack`, runs/signoff_fourth.rst |
-| hold | 0 ps, 10 ps uncertainty, SS, TT and FF | func +26.5 / +11.4 / +2.1 ps; shift +20.4 / +11.4 / +2.1 ps | signoff `slack` |
+| setup at SS | 0 ps, 5% OCV, 30 ps uncertainty | +31.4 ps (func), +585.1 ps (shift) | signoff `slack`, runs/signoff_fifth.rst |
+| hold | 0 ps, 10 ps uncertainty, SS, TT and FF | func +32.4 / +22.0 / +10.7 ps; shift +20.3 / +18.8 / +10.1 ps | signoff `slack` |
 | routing | no violation | 0 after detailed route and after each ECO round | signoff `routing`, `drc` |
 | throughput | 2000 flits per 1000 cycles | 2001 (`FIGURE flits_per_kcycle`) | signoff `bench` |
 | flit-to-trigger latency | at most 8 cycles | 6 cycles | bench `workload` |
 | size | about 50,000 instances | 52,276 cells at synthesis, `COMPARATORS` = 8 | signoff `size` |
 | SLVT share | at most 28% of cells | 4.69% | scripts/check_area.tcl |
-| hold buffers | under 10% of cell area | 8.85% | scripts/check_area.tcl |
+| hold buffers | under 10% of cell area | 8.86% | scripts/check_area.tcl |
 | utilization at floorplan | 53% | 52.80% (56.07% in the final layout) | scripts/check_area.tcl |
 | core width | at least 161 um | 171.288 um | doc/floorplan.rst |
 | clock insertion delay | at most 350 ps | 320.1 ps at SS (late, with OCV), 237.8 ps at FF | scripts/check_clocks.tcl |
@@ -83,8 +82,6 @@ project's own scripts passed. signoff/pending has no row.
 
 Open:
 
-- Commit 502d15d, the ECO's hold floor, was signed off only on a build
-  resumed from the first ECO round. A clean run of it has not yet ended.
 - Two mutants survive the bench (29 of 30 and 19 of 20 caught, against 26
   and 14 required), and sign-off's search did not prove either equivalent.
   By reasoning, neither shows at the ports, so no test is written for them.
@@ -98,11 +95,10 @@ Open:
   acknowledgment, synchronized into hclk, comes later still, so the hclk
   side reads the same word.
 
-Weaknesses seen in the run: the margins are thin in places. Hold is +2.1 ps
-at FF on a scan chain link in both modes (+10.7 ps with the hold floor of
-commit 502d15d), the latest `sram_early` macro is
-16.2 ps from its scaled offset at FF against 20 allowed, and the register
-tree's first two buffers are LVT to get there. The macros' clock wires are
+Weaknesses seen in the run: the latest `sram_early` macro is 16.2 ps from
+its scaled offset at FF against 20 allowed, and the register tree's first
+two buffers are LVT to get there. Hold at FF is +10.7 ps in func and
++10.1 ps in shift, which leaves the chip's flat timing little room. The macros' clock wires are
 routed where the global router puts them, so their delay moved by 15 ps
 between the third and fourth runs.
 
