@@ -99,7 +99,8 @@ Measured schedule
 -----------------
 
 ``scripts/check_clocks.tcl`` on the final database of the fourth full run
-(runs/signoff_fourth.rst), with OpenRCX parasitics. Offsets are midway
+(runs/signoff_fourth.rst), with OpenRCX parasitics. Both clean runs of the
+fifth full run (runs/signoff_fifth.rst) gave the same figures. Offsets are midway
 between early and late arrivals, insertion is the late arrival with the 5%
 derate, and the FF target is the SS offset scaled by the ratio of the
 unscheduled means (0.700).

@@ -91,6 +91,7 @@ full run (runs/signoff_third.rst) it read 97.4 mW and a drop of 1.37%
 worst at a macro's clock buffer beside the south row. On the fourth full
 run (runs/signoff_fourth.rst) it read 97.2 mW and 1.37% (8.6 mV) on VDD,
 worst at a clock buffer, and 1.41% (8.89 mV) on VSS, worst at a macro's
-clock buffer. The grid doubled the
+clock buffer. The clean run of commit 502d15d (runs/signoff_fifth.rst) read
+the same. The grid doubled the
 straps on M5 to M7, which the clock tree also uses, and the tree was
 rebuilt for it (review table, F14).
