@@ -98,7 +98,10 @@ Open:
 Weaknesses seen in the run: the latest `sram_early` macro is 16.2 ps from
 its scaled offset at FF against 20 allowed, and the register tree's first
 two buffers are LVT to get there. Hold at FF is +10.7 ps in func and
-+10.1 ps in shift, which leaves the chip's flat timing little room. The macros' clock wires are
++10.1 ps in shift, which leaves the chip's flat timing little room. The
+ECO stage's incremental global route holds back a quarter of every layer,
+where the global-route stage holds back 15% on M4 to M7, so the two stages
+do not judge congestion alike. Both ECO rounds routed with no violation. The macros' clock wires are
 routed where the global router puts them, so their delay moved by 15 ps
 between the third and fourth runs.
 
