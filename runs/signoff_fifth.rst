@@ -140,6 +140,15 @@ static drop VDD / VSS           1.37 / 1.41%        1.37 / 1.41%        2%
 wire length                     698,292 um          698,299 um          -
 ==============================  ==================  ==================  ===============
 
-Not run here: the Murphi models (``make model``), which run outside both CI
-and ``make signoff``. The two surviving mutants of the earlier runs survive
+The Murphi models run outside both CI and ``make signoff``. ``make model``
+at commit 9b41242 found no error in either::
+
+    model: checking flc_link
+            No error found.
+            15495873 states, 34919532 rules fired in 174s.
+    model: checking flc_pipeline
+            No error found.
+            864132 states, 52712052 rules fired in 51s.
+
+The two surviving mutants of the earlier runs survive
 again (29 of 30 and 19 of 20 caught).
