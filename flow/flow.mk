@@ -128,7 +128,7 @@ $(FLC_BUILD)/7_cts.odb: $(FLC_BUILD)/cts.stamp
 
 # Global route
 $(FLC_BUILD)/grt.stamp: $(FLC_BUILD)/7_cts.odb FORCE
-	$(call content_stamp,$< flow/scripts/grt.tcl $(REPORT_SCRIPTS) $(FLC_FUNC_SDC) $(FLC_SHIFT_SDC),$(CTS_SETTINGS))
+	$(call content_stamp,$< flow/scripts/grt.tcl flow/scripts/routing.tcl $(REPORT_SCRIPTS) $(FLC_FUNC_SDC) $(FLC_SHIFT_SDC),$(CTS_SETTINGS))
 
 $(FLC_BUILD)/8_grt.odb: $(FLC_BUILD)/grt.stamp
 	$(call run_stage,flow/scripts/grt.tcl,grt)
@@ -142,7 +142,7 @@ $(FLC_BUILD)/9_route.odb: $(FLC_BUILD)/route.stamp
 
 # Repair on the routed database
 $(FLC_BUILD)/eco.stamp: $(FLC_BUILD)/9_route.odb FORCE
-	$(call content_stamp,$< flow/scripts/eco.tcl $(REPORT_SCRIPTS) $(FLC_FUNC_SDC) $(FLC_SHIFT_SDC),$(CTS_SETTINGS))
+	$(call content_stamp,$< flow/scripts/eco.tcl flow/scripts/routing.tcl $(REPORT_SCRIPTS) $(FLC_FUNC_SDC) $(FLC_SHIFT_SDC),$(CTS_SETTINGS))
 
 $(FLC_BUILD)/10_eco_1.odb: export FLC_ECO_ROUND = 1
 $(FLC_BUILD)/10_eco_1.odb: $(FLC_BUILD)/eco.stamp

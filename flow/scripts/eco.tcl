@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] routing.tcl]
 set ::clock_tree_built 1
 
 # Choose the round
@@ -28,7 +29,7 @@ set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(FLC_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_wire_rc -clock -layer $::env(FLC_CLOCK_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+set_layer_adjustments
 # Read the parasitics that the route stage extracted. Extracting here would
 # drop the router's patches from the database, and the detailed router then
 # finds thousands of broken nets and crashes.
@@ -44,32 +45,77 @@ foreach corner {ss ff} {
 read_constraints $::env(FLC_FUNC_SDC)
 set_dont_use $::env(FLC_DONT_USE)
 
-# Latest sram_early member against its offset, over both corners
+# Errors of the sram_early members against their offsets, at SS and FF
 # The offset is written at SS. At FF it is scaled by the ratio of the
 # unscheduled means, as the schedule check judges it.
-proc macro_lateness {} {
-    set pins [get_pins -of_objects [get_nets *_sram_early_clock*] -filter "direction == input"]
+proc macro_errors {} {
     set unscheduled [unscheduled_pins]
-    set slow_mean [lindex [arrival_spread $unscheduled ss] 0]
-    set lateness -1e9
-    foreach corner {ss ff} {
-        set mean [lindex [arrival_spread $unscheduled $corner] 0]
-        set target [expr {-120.0 * $mean / $slow_mean}]
-        set latest [lindex [arrival_spread $pins $corner] 2]
-        set lateness [expr {max($lateness, $latest - $mean - $target)}]
+    set means [lmap corner {ss ff} {lindex [arrival_spread $unscheduled $corner] 0}]
+    set errors [dict create]
+    foreach buffer [get_cells *_sram_early_buffer] {
+        set pin [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]] -filter "direction == input"]
+        set pair {}
+        foreach corner {ss ff} mean $means {
+            lappend pair [expr {[clock_arrival $pin $corner] - $mean + 120.0 * $mean / [lindex $means 0]}]
+        }
+        dict set errors [get_full_name $buffer] $pair
     }
-    return $lateness
+    return $errors
 }
 
-# Slow the head of the register tree against the macro clocks
-# The macro clocks run on long wires from the root, which the fast corner
-# speeds up less than the tree's cells, so the macros come late against
-# the scaled offset at FF. In the fourth full run the latest macro was
-# 20.5 ps late at FF on the routed wires, against 20 allowed. Each buffer at
-# the head of the register tree that goes from SLVT to LVT makes every
-# register behind it about 4 ps later at SS and 1.5 ps at FF. The footprint
-# is the same, so the routed wires stay. The buffers are swapped from the
-# root down while a macro is more than 15 ps late.
+proc worst_error {pair} {
+    return [tcl::mathfunc::max {*}[lmap error $pair {expr {abs($error)}}]]
+}
+
+# Size the sram_early buffers again on the routed wires
+# The clock tree stage sets each member on estimated wires, and routing
+# moves the members by up to 10 ps against the mean. A member more than 5 ps
+# from its offset at either corner gets its buffer sized a step at a time,
+# while that brings the worse of its two errors down. The buffers change
+# footprint, so this runs inside the repair below.
+set macro_cells {BUFx24 BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+proc trim_macro_buffers {} {
+    set trimmed 0
+    dict for {buffer pair} [macro_errors] {
+        set best [worst_error $pair]
+        puts [format "eco: %s %s, SS %+.1f ps, FF %+.1f ps from the offset" $buffer [get_property [get_cells $buffer] ref_name] {*}$pair]
+        if {$best <= 5.0} continue
+        set master [get_property [get_cells $buffer] ref_name]
+        set index [lsearch $::macro_cells [regsub {_ASAP7_75t_.*$} $master {}]]
+        set flavour [regsub {^.*_ASAP7_75t} $master {}]
+        set step [expr {[tcl::mathop::+ {*}$pair] > 0 ? -1 : 1}]
+        while 1 {
+            incr index $step
+            if {$index < 0 || $index >= [llength $::macro_cells]} break
+            set candidate [lindex $::macro_cells $index]_ASAP7_75t$flavour
+            replace_cell [get_cells $buffer] $candidate
+            set pair [dict get [macro_errors] $buffer]
+            puts [format "eco: %s as %s, SS %+.1f ps, FF %+.1f ps" $buffer $candidate {*}$pair]
+            if {[worst_error $pair] >= $best} {
+                replace_cell [get_cells $buffer] $master
+                break
+            }
+            set best [worst_error $pair]
+            set master $candidate
+            incr trimmed
+        }
+    }
+    return $trimmed
+}
+# Centre the macros on their offsets with the head of the register tree
+# Each macro is set on its own, but the north row's far macros cannot come
+# earlier than their wires allow, and they stood 3 to 10 ps late at both
+# corners when the tree was built, where the south row sat on its offsets.
+# Each buffer at the head of the register tree that goes from SLVT to LVT
+# makes every register behind it about 4 ps later at SS and 1.5 ps at FF,
+# which moves every member earlier against the mean, and it keeps the
+# routed wires, since the footprint is the same. The buffers are swapped
+# from the root down while the members' errors, at both corners, lie more
+# than 2 ps late of centre.
+proc member_centre {} {
+    set errors [concat {*}[dict values [macro_errors]]]
+    return [expr {([tcl::mathfunc::min {*}$errors] + [tcl::mathfunc::max {*}$errors]) / 2}]
+}
 set trunk {}
 set head [get_cells clkbuf_regs_0_core_clk]
 while {[llength $head] == 1} {
@@ -78,15 +124,17 @@ while {[llength $head] == 1} {
     set head [expr {[llength $loads] == 1 ? [get_cells -of_objects $loads -filter "ref_name =~ BUF*"] : ""}]
 }
 foreach buffer $trunk {
-    set lateness [macro_lateness]
-    puts [format "eco: latest sram_early member %.1f ps late of its offset" $lateness]
-    if {$lateness <= 15.0} break
+    set centre [member_centre]
+    puts [format "eco: sram_early members centred %+.1f ps from their offsets" $centre]
+    if {$centre <= 2.0} break
     set master [get_property $buffer ref_name]
     if {![string match *_SL $master]} continue
     replace_cell $buffer [regsub {_SL$} $master _L]
     puts "eco: [get_full_name $buffer] from $master to [get_property $buffer ref_name]"
 }
-puts [format "eco: latest sram_early member %.1f ps late of its offset" [macro_lateness]]
+
+set macro_worst [tcl::mathfunc::max {*}[lmap pair [dict values [macro_errors]] {worst_error $pair}]]
+puts [format "eco: worst sram_early member %.1f ps from its offset" $macro_worst]
 
 # Split the leaf clock nets whose far registers see slow edges
 # Sign-off holds every clock pin to 60 ps of slew at TT. This stage times SS,
@@ -124,7 +172,7 @@ puts [format "eco round %d: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF, %d 
 # block alone. In the fourth full run the second round left a scan chain
 # link at +2.1 ps, which it did not repair because it was not negative.
 set hold_floor 5.0
-if {$setup_wns < 0 || $hold_wns < $hold_floor || $electrical > 0 || [dict size $slow]} {
+if {$setup_wns < 0 || $hold_wns < $hold_floor || $electrical > 0 || [dict size $slow] || $macro_worst > 10.0} {
     # Note each cell's master and place
     remove_fillers
     set before [dict create]
@@ -134,6 +182,7 @@ if {$setup_wns < 0 || $hold_wns < $hold_floor || $electrical > 0 || [dict size $
 
     # Repair
     global_route -start_incremental
+    puts "eco: [trim_macro_buffers] sram_early buffers sized again"
 
     # Split the slow leaf clock nets
     set rewired {}
@@ -175,11 +224,13 @@ if {$setup_wns < 0 || $hold_wns < $hold_floor || $electrical > 0 || [dict size $
     set extra [expr {$round == 1 ? 20 : 10}]
     repair_design -slew_margin $extra -cap_margin $extra
     repair_timing -setup -setup_margin [expr {$::env(FLC_SETUP_MARGIN) + $extra}]
-    # Hold is repaired with 10 ps more in hand than at the earlier stages
-    # in the first round, because every data net is routed again afterwards:
-    # on the trial database hold at FF went from +3.6 ps to -4.2 ps through
-    # the ECO's route.
-    repair_timing -hold -hold_margin [expr {$::env(FLC_HOLD_MARGIN) + $extra - 10}]
+    # Hold is repaired with the earlier stages' margin in both rounds. The
+    # first round used to keep 10 ps more, because every data net is routed
+    # again afterwards (on the trial database hold at FF went from +3.6 ps to
+    # -4.2 ps through the ECO's route). That put 5,636 buffers on links that
+    # already had 10 to 20 ps in the fifth full run, and the second round now
+    # repairs whatever the reroute leaves under the floor.
+    repair_timing -hold -hold_margin $::env(FLC_HOLD_MARGIN)
 
     # Legalize the new and resized cells around the others
     # Every cell that kept its master is locked, so that the clock pins and

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] report.tcl]
+source [file join [file dirname [info script]] routing.tcl]
 set ::clock_tree_built 1
 load_stage $::env(FLC_BUILD)/7_cts.odb
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
@@ -9,11 +10,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_wire_rc -clock -layer $::env(FLC_CLOCK_LAYER)
 
 # Leave tracks to the detailed router
-# M2 and M3 carry the pin access and keep a quarter back. M4 to M7 are a
-# quarter used and keep 15%: at 25% there, single-track overflows in gcells
-# beside the M6 power straps stayed after 50 congestion passes.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M3 0.25
-set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.15
+set_layer_adjustments
 
 # Route globally
 # global_route stops on any overflow that its congestion passes leave, so a

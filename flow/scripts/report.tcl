@@ -98,13 +98,18 @@ proc write_schedule {file} {
         lassign [arrival_spread $unscheduled $corner] mean least greatest
         puts $report [format "%s: unscheduled core_clk registers %d, mean %.1f ps, spread %.1f to %.1f ps, skew %.1f ps" \
             $corner [llength $unscheduled] $mean $least $greatest [expr {$greatest - $least}]]
+        if {$corner eq "ss"} {
+            set slow_mean $mean
+        }
         dict for {group setting} $groups {
             lassign $setting offset pattern
             set pins [get_pins -of_objects [get_nets $pattern] -filter "direction == input"]
             lassign [arrival_spread $pins $corner] group_mean group_least group_greatest
-            puts $report [format "%s: %-12s %3d pins, written %+.0f ps, measured %+.1f ps (%+.1f to %+.1f)" \
-                $corner $group [llength $pins] $offset [expr {$group_mean - $mean}] \
-                [expr {$group_least - $mean}] [expr {$group_greatest - $mean}]]
+            set target [expr {$offset * $mean / $slow_mean}]
+            puts $report [format "%s: %-12s %3d pins, written %+.0f ps (%+.1f here), measured %+.1f ps (%+.1f to %+.1f), members %+.1f to %+.1f ps from it" \
+                $corner $group [llength $pins] $offset $target [expr {$group_mean - $mean}] \
+                [expr {$group_least - $mean}] [expr {$group_greatest - $mean}] \
+                [expr {$group_least - $mean - $target}] [expr {$group_greatest - $mean - $target}]]
         }
         set all [concat [all_registers -clock [get_clocks core_clk] -clock_pins] [get_pins u_*_shadow_buffer.u_*.u_macro/clk]]
         lassign [arrival_spread $all $corner] all_mean all_least all_greatest
