@@ -54,7 +54,7 @@ floorplan: $(FLC_BUILD)/2_floorplan.odb
 scan: $(FLC_BUILD)/3_scan.odb
 pdn: $(FLC_BUILD)/4_pdn.odb
 place_global: $(FLC_BUILD)/5_place_global.odb
-place: $(FLC_BUILD)/6_place.odb
+place: $(FLC_BUILD)/6_place.odb $(FLC_BUILD)/6_place.png
 cts: $(FLC_BUILD)/7_cts.odb
 grt: $(FLC_BUILD)/8_grt.odb
 route: $(FLC_BUILD)/9_route.odb
@@ -109,13 +109,15 @@ $(FLC_BUILD)/5_place_global.odb: $(FLC_BUILD)/place_global.stamp
 
 # Detailed placement and repair
 $(FLC_BUILD)/place.stamp: $(FLC_BUILD)/5_place_global.odb FORCE
-	$(call content_stamp,$< flow/scripts/place.tcl flow/scripts/image.py $(COMMON_SCRIPTS) $(FLC_FUNC_SDC) $(FLC_SHIFT_SDC),THREADS=$(THREADS))
+	$(call content_stamp,$< flow/scripts/place.tcl $(COMMON_SCRIPTS) $(FLC_FUNC_SDC) $(FLC_SHIFT_SDC),THREADS=$(THREADS))
 
 $(FLC_BUILD)/6_place.odb: $(FLC_BUILD)/place.stamp
 	$(call run_stage,flow/scripts/place.tcl,place)
 	echo 'read_db $@; write_def $(FLC_BUILD)/6_place.def' > $(FLC_BUILD)/write_def.tcl
 	$(OPENROAD_RUN) $(FLC_BUILD)/write_def.tcl > $(FLC_BUILD)/logs/write_def.log
-	$(PYTHON_EXE) flow/scripts/image.py $(FLC_BUILD)/6_place.def $(FLC_BUILD)/6_place.png $(FLC_LEFS)
+
+$(FLC_BUILD)/6_place.png: $(FLC_BUILD)/6_place.odb flow/scripts/layout_image.py
+	$(PYTHON_EXE) flow/scripts/layout_image.py $(FLC_BUILD)/6_place.def $@ $(FLC_LEFS)
 
 # Clock tree, skew schedule and repair
 CTS_SETTINGS = THREADS=$(THREADS) $(FLC_CLOCK_BUFFER) $(FLC_CLOCK_CLUSTER_SIZE) $(FLC_CLOCK_CLUSTER_DIAMETER) $(FLC_CLOCK_LAYER) $(FLC_SETUP_MARGIN) $(FLC_HOLD_MARGIN)
@@ -179,8 +181,8 @@ $(FLC_BUILD)/final.gds: $(FLC_BUILD)/final.odb
 	! grep -m 5 'Macro not found in LEF\|Cannot determine routing layers' $(FLC_BUILD)/logs/gds.log
 	mv $(FLC_BUILD)/final.new.gds $@
 
-$(FLC_BUILD)/final.png: $(FLC_BUILD)/final.gds flow/scripts/layout_image.py
-	$(PYTHON_EXE) flow/scripts/layout_image.py $< $(PLATFORM_HOME)/KLayout/asap7.lyp $@
+$(FLC_BUILD)/final.png: $(FLC_BUILD)/final.odb flow/scripts/layout_image.py
+	$(PYTHON_EXE) flow/scripts/layout_image.py --routed $(FLC_BUILD)/final.def $@ $(FLC_LEFS)
 
 # Figures of the stages that have run, with their elapsed time
 .PHONY: figures
