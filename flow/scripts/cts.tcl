@@ -144,15 +144,28 @@ proc tree_taps {root} {
     return $taps
 }
 
-# Offset of a group from the unscheduled mean at SS, less its written offset
-proc group_error {name pins offset tap mean} {
+# Error of a group against its written offset, at SS and FF
+# The offset is written at SS and scaled at FF by the ratio of the
+# unscheduled means, as the schedule check judges it. The error returned is
+# the mean of the two, so that the tap and cell chosen leave the two corners
+# equally far from the schedule: the macros' wires speed up less at FF than
+# the tree's cells, and a group set at SS alone came 10 to 16 ps late at FF.
+proc group_error {name pins offset tap} {
     estimate_parasitics -placement
-    lassign [arrival_spread $pins ss] group_mean group_min group_max
-    set error [expr {$group_mean - $mean - $offset}]
+    set unscheduled [unscheduled_pins]
+    set means [lmap corner {ss ff} {lindex [arrival_spread $unscheduled $corner] 0}]
+    set errors {}
+    set text {}
+    foreach corner {ss ff} corner_mean $means {
+        set target [expr {$offset * $corner_mean / [lindex $means 0]}]
+        lassign [arrival_spread $pins $corner] group_mean group_min group_max
+        lappend errors [expr {$group_mean - $corner_mean - $target}]
+        append text [format " %s %+.1f ps (%+.1f to %+.1f) of %+.1f," $corner [expr {$group_mean - $corner_mean}] \
+            [expr {$group_min - $corner_mean}] [expr {$group_max - $corner_mean}] $target]
+    }
+    set error [expr {([lindex $errors 0] + [lindex $errors 1]) / 2}]
     set cell [[[[ord::get_db_block] findInst ${name}_buffer] getMaster] getName]
-    puts [format "schedule %s: %s on %s, at %+.1f ps (%+.1f to %+.1f) from the mean, error %+.1f ps" \
-        $name $cell [$tap getName] [expr {$group_mean - $mean}] \
-        [expr {$group_min - $mean}] [expr {$group_max - $mean}] $error]
+    puts [format "schedule %s: %s on %s,%s error %+.1f ps" $name $cell [$tap getName] $text $error]
     return $error
 }
 
@@ -161,8 +174,7 @@ proc group_error {name pins offset tap mean} {
 # is chosen again from the measured error, because the wire to the tap and
 # the buffer's delay are known only once they are in place. Where the taps
 # are too far apart in time, the buffer is then sized, or swapped for a
-# delay cell, a step at a time towards the offset. The mean is taken once a
-# group, since one group moves it by about a picosecond.
+# delay cell, a step at a time towards the offset.
 proc schedule_group {name pins offset location root {flavour _L}} {
     set block [ord::get_db_block]
     set tolerance 4.0
@@ -207,7 +219,7 @@ proc schedule_group {name pins offset location root {flavour _L}} {
             $input disconnect
         }
         $input connect $net
-        set error [group_error $name $pins $offset $net $mean]
+        set error [group_error $name $pins $offset $net]
         dict set tried $net $error
         if {abs($error) <= $tolerance} {
             return
@@ -237,7 +249,7 @@ proc schedule_group {name pins offset location root {flavour _L}} {
             incr index $step
             if {abs($error) <= $tolerance || $error * $step > 0 || $index < 0 || $index >= [llength $cells]} break
             $buffer swapMaster [[ord::get_db] findMaster [lindex $cells $index]_ASAP7_75t$flavour]
-            set error [group_error $name $pins $offset $net $mean]
+            set error [group_error $name $pins $offset $net]
         }
         $buffer swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t$flavour]
     }
@@ -265,15 +277,14 @@ proc trim_group {name pins offset {flavour _L}} {
     set tap [[$inst findITerm A] getNet]
     set cells {BUFx24 BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67}
     set index [lsearch $cells [regsub {_ASAP7_75t_.*$} [[$inst getMaster] getName] {}]]
-    set mean [lindex [arrival_spread [unscheduled_pins] ss] 0]
-    set error [group_error $name $pins $offset $tap $mean]
+    set error [group_error $name $pins $offset $tap]
     lassign [list $error $index] best_error best_index
     set step [expr {$error > 0 ? -1 : 1}]
     while {abs($error) > 2.0} {
         incr index $step
         if {$index < 0 || $index >= [llength $cells]} break
         $inst swapMaster [[ord::get_db] findMaster [lindex $cells $index]_ASAP7_75t$flavour]
-        set error [group_error $name $pins $offset $tap $mean]
+        set error [group_error $name $pins $offset $tap]
         if {abs($error) < abs($best_error)} {
             lassign [list $error $index] best_error best_index
         }
@@ -309,6 +320,39 @@ if {[[$tree_root findITerm A] getNet] ne [sta::sta_to_db_net $core_root]} {
     error "[$tree_root getName] is not on the core_clk root net"
 }
 set root_driver [sta::sta_to_db_inst [get_cells core_clk_root_buffer*]]
+
+# Sort the macro clock pins into rows
+set middle [expr {[[$block getDieArea] yMax] / 2}]
+set centre [lindex [$tree_root getLocation] 0]
+set rows [dict create]
+foreach pin $macro_pins {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set row south
+    if {[$box yCenter] > $middle} {
+        set row [expr {[$box xCenter] > $centre ? "north_east" : "north_west"}]
+    }
+    dict lappend rows $row $pin
+}
+
+proc row_centre {pins} {
+    set xs [lmap pin $pins {[[sta::sta_to_db_pin $pin] getBBox] xCenter}]
+    set ys [lmap pin $pins {[[sta::sta_to_db_pin $pin] getBBox] yCenter}]
+    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# Give each row a driver at its source
+# The south row's driver stands beside the root buffer, 75 um of wire from
+# its macros, and its wire gets a repeater among them. The driver's wire is
+# then one point-to-point wire into the repeater, and the repeater drives
+# only the short branches to the macros' buffers. Driven straight from the
+# root, the row's net spread over 200 um, wire made up most of the delay to
+# its macros, and they came 10 to 16 ps late of the scaled offset at FF,
+# since wire delay does not scale with the corner as the cells do. The
+# north rows' drivers stand at the register tree's first buffer, within
+# 110 um of their macros, and take no repeater: with one, their far macros
+# came 25 ps late at SS when the tree was built. Standing among its macros
+# on a branch of the root net, the north-east driver made the registers
+# later and left the south row 10 to 20 ps early.
 foreach {row place} [list north_west $tree_root north_east $tree_root south $root_driver] {
     set row_root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_SL] core_clk_sram_early_${row}]
     set row_net [odb::dbNet_create $block core_clock_sram_early_${row}]
@@ -317,22 +361,33 @@ foreach {row place} [list north_west $tree_root north_east $tree_root south $roo
     [$row_root findITerm Y] connect $row_net
     $row_root setLocation {*}[$place getLocation]
     $row_root setPlacementStatus PLACED
+    if {$row ne "south"} continue
+
+    set trunk_net [odb::dbNet_create $block core_clock_sram_early_${row}_trunk]
+    $trunk_net setSigType CLOCK
+    [$row_root findITerm Y] disconnect
+    [$row_root findITerm Y] connect $trunk_net
+    lassign [row_centre [dict get $rows $row]] x y
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] core_clk_sram_early_${row}_repeater]
+    [$repeater findITerm A] connect $trunk_net
+    [$repeater findITerm Y] connect $row_net
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    puts [format "schedule: %s row of %d macros, repeater at (%.1f, %.1f) um" $row [llength [dict get $rows $row]] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
-set middle [expr {[[$block getDieArea] yMax] / 2}]
-set centre [lindex [$tree_root getLocation] 0]
+detailed_placement
+
+# Schedule each macro on its row
 set groups {}
-foreach pin $macro_pins {
-    set iterm [sta::sta_to_db_pin $pin]
-    set inst [$iterm getInst]
-    set box [$iterm getBBox]
-    set name [string map {. _} [regsub {\.u_macro$} [$inst getName] {}]]
-    set row south
-    if {[$box yCenter] > $middle} {
-        set row [expr {[$box xCenter] > $centre ? "north_east" : "north_west"}]
+dict for {row pins} $rows {
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        set box [$iterm getBBox]
+        set name [string map {. _} [regsub {\.u_macro$} [[$iterm getInst] getName] {}]]
+        schedule_group ${name}_sram_early [list $pin] -120.0 [list [$box xCenter] [$box yCenter]] \
+            [get_nets core_clock_sram_early_${row}] _SL
+        lappend groups [list ${name}_sram_early [list $pin] -120.0 _SL]
     }
-    schedule_group ${name}_sram_early [list $pin] -120.0 [list [$box xCenter] [$box yCenter]] \
-        [get_nets core_clock_sram_early_${row}] _SL
-    lappend groups [list ${name}_sram_early [list $pin] -120.0 _SL]
 }
 
 # Schedule decode_early
@@ -378,6 +433,140 @@ foreach group $groups {
     trim_group {*}$group
 }
 detailed_placement
+
+# Order each scan chain by clock leaf
+# The chains were stitched by place before the tree existed, so half their
+# links joined flops on different leaf nets, up to 50 ps apart at FF, and
+# hold repair gave nearly every link a buffer. Each chain keeps its flops
+# and its ends. Its flops are taken leaf by leaf, the leaves from the latest
+# arrival at FF to the earliest, so that a link between leaves is captured
+# no later than it launches. Within a leaf the next flop is the nearest.
+proc chain_next {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
+            lappend found $iterm
+        } elseif {[string match BUF* $master]} {
+            lappend found {*}[chain_next [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $found
+}
+
+proc reaches_port {net port} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $port} {
+            return 1
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] eq "INPUT" && [string match BUF* [[$inst getMaster] getName]]} {
+            if {[reaches_port [[$inst findITerm Y] getNet] $port]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+# Flops of one chain in order, with the net that feeds the first and the pin
+# on the last flop's output net that leads to scan_out
+proc chain_flops {index} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set flops {}
+    while 1 {
+        set next [chain_next $net]
+        if {[llength $next] > 1} {
+            error "chain $index forks after [llength $flops] flops"
+        }
+        if {![llength $next]} break
+        if {![llength $flops]} {
+            set head [[lindex $next 0] getNet]
+        }
+        set flop [[lindex $next 0] getInst]
+        lappend flops $flop
+        set net [[$flop findITerm QN] getNet]
+    }
+    set tail ""
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm getIoType] eq "INPUT" && [string match BUF* [[$inst getMaster] getName]]} {
+            if {[reaches_port [[$inst findITerm Y] getNet] "scan_out\[$index\]"]} {
+                set tail $iterm
+            }
+        }
+    }
+    if {![llength $flops] || $tail eq ""} {
+        error "chain $index does not run from scan_in to scan_out"
+    }
+    return [list $head $flops $tail]
+}
+
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set chain_links 0
+set leaf_links 0
+for {set index 0} {$index < 16} {incr index} {
+    lassign [chain_flops $index] head flops tail
+    set leaves [dict create]
+    foreach flop $flops {
+        dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    set keyed {}
+    dict for {leaf members} $leaves {
+        set pin [get_pins "[[lindex $members 0] getName]/CLK"]
+        lappend keyed [list [clock_arrival $pin ff] $members]
+    }
+    set order {}
+    lassign [[lindex $flops 0] getLocation] x y
+    foreach item [lsort -real -decreasing -index 0 $keyed] {
+        set members [lindex $item 1]
+        while {[llength $members]} {
+            set best 0
+            set best_distance 1e18
+            for {set position 0} {$position < [llength $members]} {incr position} {
+                lassign [[lindex $members $position] getLocation] fx fy
+                set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+                if {$distance < $best_distance} {
+                    lassign [list $position $distance] best best_distance
+                }
+            }
+            set flop [lindex $members $best]
+            set members [lreplace $members $best $best]
+            lappend order $flop
+            lassign [$flop getLocation] x y
+        }
+    }
+    foreach flop $order {
+        [$flop findITerm SI] disconnect
+    }
+    $tail disconnect
+    set previous $head
+    foreach flop $order {
+        [$flop findITerm SI] connect $previous
+        set previous [[$flop findITerm QN] getNet]
+    }
+    $tail connect $previous
+    incr chain_links [expr {[llength $order] - 1}]
+    incr leaf_links [expr {[dict size $leaves] - 1}]
+    puts "chain $index: [llength $order] flops on [dict size $leaves] leaf nets"
+}
+puts "chains: $leaf_links of $chain_links links between leaf nets"
+
+# Remove the buffers that fed only a chain link
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [llength [$output getBTerms]] || [llength [$output getITerms]] > 1} continue
+    puts "chains: [$inst getName] drives nothing now and is removed"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
 
 # Write the measured schedule
 write_schedule $::env(FLC_BUILD)/7_cts_schedule_before_repair.rpt
