@@ -106,6 +106,138 @@ check "hold buffers" [expr {$hold_share < $max_hold_share}] \
         $hold_count $hold_area $hold_share $cell_area $max_hold_share \
         [expr {$hold_count ? " ([join [lmap {master count} $hold_masters {format "%s %d" $master $count}] {, }])" : ""}]]
 
+# Hold buffers by the class of path that they serve
+# A run of hold buffers is followed back to the cell or port that drives
+# it, through the port buffers, and forward through buffers and logic to
+# the first register pin, macro pin or output port that it reaches.
+proc is_hold {inst} {
+    return [regexp $::hold_name [$inst getName]]
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return [list pin $iterm]
+        }
+    }
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} {
+        return [list port [lindex $bterms 0]]
+    }
+    return {}
+}
+
+# Source of a hold buffer: the first driver, back through buffers, that is
+# a port or no buffer
+proc hold_source {inst} {
+    for {set depth 0} {$depth < 100} {incr depth} {
+        set source [driver_of [[$inst findITerm A] getNet]]
+        if {![llength $source]} {
+            fail "[$inst getName] has an undriven input"
+        }
+        lassign $source kind object
+        if {$kind eq "port"} {
+            return $source
+        }
+        set inst [$object getInst]
+        if {![string match BUF* [[$inst getMaster] getName]] && ![string match HB* [[$inst getMaster] getName]]} {
+            return $source
+        }
+    }
+    fail "the buffers ahead of a hold buffer form a loop"
+}
+
+# First endpoint that a hold buffer reaches: a register or macro input, or
+# an output port
+proc hold_endpoint {inst} {
+    set queue [list [[$inst findITerm Y] getNet]]
+    if {[lindex $queue 0] eq "NULL"} {
+        return {}
+    }
+    set seen [dict create]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach bterm [$net getBTerms] {
+            return [list port $bterm]
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set load [$iterm getInst]
+            set master [$load getMaster]
+            if {[$master isBlock] || [[$iterm getMTerm] getName] in {D SI} || [string match ICG* [$master getName]]} {
+                return [list pin $iterm]
+            }
+            foreach output [$load getITerms] {
+                if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return {}
+}
+
+proc unit_of {name} {
+    set name [plain $name]
+    if {[regexp {^(g_comparator)\[} $name]} {
+        return comparators
+    }
+    if {[regexp {^u_(?:dn_|up_)?([a-z_]+?)\.} $name -> unit]} {
+        return $unit
+    }
+    return top
+}
+
+proc port_group {name} {
+    foreach {pattern group} {{dn_*} flit {up_*} flit {trace_*} trace {scan_*} scan {h*} AHB} {
+        if {[string match $pattern $name]} {
+            return $group
+        }
+    }
+    return other
+}
+
+proc clock_net {inst} {
+    set iterm [$inst findITerm CLK]
+    return [expr {$iterm eq "NULL" || [$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+}
+
+set classes [dict create]
+foreach item $cells {
+    lassign $item inst area
+    if {![is_hold $inst]} continue
+    lassign [hold_source $inst] source_kind source
+    set endpoint [hold_endpoint $inst]
+    if {![llength $endpoint]} {
+        fail "cannot find the endpoint of [$inst getName]"
+    }
+    lassign $endpoint end_kind end
+    if {$source_kind eq "port"} {
+        set class "input port, [port_group [$source getName]]"
+    } elseif {$end_kind eq "port"} {
+        set class "output port, [port_group [$end getName]]"
+    } elseif {[[[$end getInst] getMaster] isBlock]} {
+        set class "macro input"
+    } elseif {[[[$source getInst] getMaster] isBlock]} {
+        set class "macro output to [unit_of [[$end getInst] getName]]"
+    } elseif {[[$end getMTerm] getName] eq "SI"} {
+        set same [expr {[clock_net [$source getInst]] eq [clock_net [$end getInst]]}]
+        set class [expr {$same ? "chain link within one leaf" : "chain link between leaves"}]
+    } else {
+        set class "functional, [unit_of [[$end getInst] getName]]"
+    }
+    dict set classes $class [expr {[dict exists $classes $class] ? [dict get $classes $class] : {0 0.0}}]
+    lassign [dict get $classes $class] count class_area
+    dict set classes $class [list [incr count] [expr {$class_area + $area}]]
+}
+puts "hold buffers by class:"
+foreach class [lsort [dict keys $classes]] {
+    lassign [dict get $classes $class] count class_area
+    puts [format "  %-40s %6d  %7.1f um2  %5.2f%% of logic cells" $class $count $class_area [expr {100.0 * $class_area / $cell_area}]]
+}
+
 # SLVT share of the logic cells
 set flavours {}
 foreach item $cells {
