@@ -44,43 +44,68 @@ schedule).
 ================  =========  ===========================================================
 group             offset     how it is built
 ================  =========  ===========================================================
-``sram_early``    -120 ps    one SLVT buffer beside each macro's clock pin, fed by an
+``sram_early``    -120 ps    one SLVT buffer beside each macro's clock pin, fed from an
                              SLVT BUFx24 on the root net: one for the south row beside
-                             the root buffer, one for each half of the north row beside
-                             the register tree's first buffer
+                             the root buffer, whose wire runs into an SLVT BUFx16f
+                             repeater among that row's macros, and one for each half
+                             of the north row beside the register tree's first buffer
 ``decode_early``  -50 ps     one buffer for each direction's 21 registers, at their
                              centre, fed from the tree net whose arrival gives the offset
 ================  =========  ===========================================================
 
 The macros lie up to 230 um of wire from the root at the south edge, and
 their clock pins load 25 fF each, so the wire and the pin, not the buffer
-stages, set their delay. Their drivers therefore sit on the root net itself,
-where they load the register tree with one input each, and each macro's own
-buffer drives only the short wire to its pin. The far macro of the north row
-(the CRC and sequence macro of the ``dn`` buffer) is only just early
-enough this way, at about -103 ps when the tree is built.
+stages, set much of their delay. Their drivers therefore sit on the root
+net itself, where they load the register tree with one input each, and each
+macro's own buffer drives only the short wire to its pin. Wire delay does
+not scale with the corner as cell delay does: the register tree's mean is
+0.70 as long at FF as at SS, and a macro path that is mostly wire keeps
+more of its SS delay. Driven straight from the root, the south row's net
+spread over 200 um, and its macros came 10 to 16 ps late of the scaled
+offset at FF in the fifth full run. Its driver's wire now runs point to
+point into a repeater among the macros, so that the long wire carries one
+load and the branches to the macro buffers are short. The north rows take
+no repeater. Their drivers stand within 110 um of their macros, and a
+repeater's stage made their far macros 25 ps late when the tree was built.
 
 The clock tree stage measures each group once its buffer and wire are in
-place, and sizes the buffer, or swaps it for a delay cell, until the group
-is within 4 ps of its offset. Once every group is in place and legalized,
-each buffer is sized again, because the later groups and the strengthened
-tap drivers move the earlier ones. The offset is set at SS only, and the FF
-offsets follow from the cells' delays, which shrink to about 0.7 of their
-SS values.
+place, at SS and at FF, where the target is the SS offset scaled by the
+ratio of the unscheduled means. It chooses the tap and sizes the buffer,
+or swaps it for a delay cell, until the mean of the two errors is within
+4 ps, so that the two corners are left equally far from the schedule. Once
+every group is in place and legalized, each buffer is sized again, because
+the later groups and the strengthened tap drivers move the earlier ones.
 
-Once routed, the macros' clock wires, which run up to 230 um from the
-root, speed up less at FF than the register tree's cells, so at FF the
-macros come later against the scaled offset than at SS. The ECO stage
-therefore measures the latest ``sram_early`` member on the extracted wires.
-While it is more than 15 ps late at either corner, the buffers at the head
+Routing moves the members by up to 10 ps against the mean, and the stage
+sets them on estimated wires. The ECO stage therefore measures every
+``sram_early`` member on the extracted wires at both corners. While the
+members' errors lie more than 2 ps late of centre, the buffers at the head
 of the register tree are swapped from SLVT to LVT, one at a time from the
 root. Each swap makes every register behind it about 4 ps later at SS and
 1.5 ps at FF, and keeps the routed wires, since the footprint is the same.
+Each member still more than 5 ps from its offset at either corner then
+has its buffer sized a step at a time, while that brings the worse of its
+two errors down, and its nets are routed again.
+
 The same stage holds the clock pins to sign-off's slew limit of 60 ps at TT.
 Any register whose clock pin sees more than 60 ps at SS is moved, with the
 others over that figure on its leaf net, to a copy of the leaf driver placed
 among them, and the leaf net, the new net and the driver's input net are
 routed again.
+
+Scan chains
+-----------
+
+The chains are stitched after global placement, before the tree exists.
+Once the schedule is in place, the clock tree stage orders each chain again
+by clock leaf, keeping its flops and its ends. Its flops are taken leaf net
+by leaf net, the leaves from the latest arrival at FF to the earliest, and
+within a leaf the next flop is the nearest. A link within a leaf sees no
+skew, and a link between leaves is captured no later than it launches, so
+neither needs a hold buffer for skew. In the fifth full run, stitched by
+place alone, half the 10,643 links joined flops on different leaves, up to
+50 ps apart at FF, and 6,712 of its 9,981 hold buffers stood on chain
+links.
 
 Limits
 ------
