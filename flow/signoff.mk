@@ -25,11 +25,13 @@ signoff_scripts:
 	@if [ -f $(CHECKS)/failed ]; then echo "signoff scripts FAILED: $$(tr '\n' ' ' < $(CHECKS)/failed)"; exit 1; fi
 	@echo "signoff scripts passed"
 
-# Hand-off views of the final database
+# Hand-off views of the final database, then the abstract and the timing
+# models checked against the flat database
 views:
 	@mkdir -p $(VIEWS) $(FLC_BUILD)/logs
 	@scripts/write_views.tcl $(FINAL_ODB) $(VIEWS) 2>&1 | tee $(FLC_BUILD)/logs/views.log; test $${PIPESTATUS[0]} = 0
 	cp $(FLC_BUILD)/final.gds $(VIEWS)/flc_top.gds
+	@scripts/check_views.tcl $(FINAL_ODB) $(VIEWS) $(CHECKS)/views 2>&1 | tee $(FLC_BUILD)/logs/check_views.log; test $${PIPESTATUS[0]} = 0
 
 # Supply feed points at the chip's M8 crossings, compared with the committed
 # table by the rebuilt check

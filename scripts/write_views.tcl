@@ -14,27 +14,30 @@ if {$database eq "" || $views eq ""} {
 file mkdir $views
 set spef $views/$design.spef
 
-# Timing model of one corner
-# The SDC is read without its driving cells, because write_timing_model
-# would add the clock port's driver to every arc of the model.
-if {[info exists ::env(FLC_VIEW_CORNER)]} {
-    set corner $::env(FLC_VIEW_CORNER)
+# Timing model of one mode at one corner
+# The SDC is read without its driving cells and loads. write_timing_model
+# would add the clock port's driver to every arc of the model, and it times
+# each output at the SDC's load before its table adds the chip's load, so
+# the 4 fF would count twice (about 12 ps at SS).
+if {[info exists ::env(FLC_VIEW_MODEL)]} {
+    lassign $::env(FLC_VIEW_MODEL) mode corner
+    set library [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
     read_corners $corner
     read_database $database
     check_liberty_coverage
     read_parasitics [expr {[file exists $spef] ? $spef : ""}]
-    set undriven $views/func_undriven.sdc
-    set channel [open [mode_constraints func]]
+    set undriven $views/${mode}_undriven.sdc
+    set channel [open [mode_constraints $mode]]
     set text [read $channel]
     close $channel
-    set removed [regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text]
+    set removed [regsub -all -line {^\s*(set_driving_cell|set_load)\s.*$} $text {} text]
     set channel [open $undriven w]
     puts $channel $text
     close $channel
-    puts "left out $removed set_driving_cell lines"
+    puts "left out $removed set_driving_cell and set_load lines"
     read_mode $undriven
-    write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
-    puts "wrote $views/${design}_$corner.lib"
+    write_timing_model -library_name $library -cell_name $design $views/$library.lib
+    puts "wrote $views/$library.lib"
     exit 0
 }
 
@@ -73,8 +76,14 @@ if {$routed == 0} {
 }
 
 # Timing models and constraints, each in a session of its own
+# Scan shift is modelled at SS and FF, the corners of its setup and hold.
+set sessions {
+    FLC_VIEW_MODEL {func ss} FLC_VIEW_MODEL {func tt} FLC_VIEW_MODEL {func ff}
+    FLC_VIEW_MODEL {shift ss} FLC_VIEW_MODEL {shift ff}
+    FLC_VIEW_MODE func FLC_VIEW_MODE shift
+}
 set failed {}
-foreach {variable value} {FLC_VIEW_CORNER ss FLC_VIEW_CORNER tt FLC_VIEW_CORNER ff FLC_VIEW_MODE func FLC_VIEW_MODE shift} {
+foreach {variable value} $sessions {
     puts "\n=== $value"
     set ::env($variable) $value
     if {[catch {exec openroad -no_init -no_splash -exit [info script] >@ stdout 2>@ stderr}]} {
@@ -82,7 +91,7 @@ foreach {variable value} {FLC_VIEW_CORNER ss FLC_VIEW_CORNER tt FLC_VIEW_CORNER 
     }
     unset ::env($variable)
 }
-file delete $views/func_undriven.sdc
+file delete $views/func_undriven.sdc $views/shift_undriven.sdc
 if {[llength $failed]} {
     fail "views of [join $failed {, }] were not written"
 }
