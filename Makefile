@@ -20,6 +20,7 @@ cases:
 
 # Model checks of the retry rules (outside CI)
 -include model/murphi/model.mk
+-include formal/formal.mk
 
 # Flow stages
 -include flow/flow.mk
