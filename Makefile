@@ -20,6 +20,8 @@ cases:
 
 # Model checks of the retry rules (outside CI)
 -include model/murphi/model.mk
+
+# Equivalence proofs of the surviving mutants (outside CI)
 -include formal/formal.mk
 
 # Flow stages
