@@ -437,10 +437,13 @@ detailed_placement
 # Order each scan chain by clock leaf
 # The chains were stitched by place before the tree existed, so half their
 # links joined flops on different leaf nets, up to 50 ps apart at FF, and
-# hold repair gave nearly every link a buffer. Each chain keeps its flops
-# and its ends. Its flops are taken leaf by leaf, the leaves from the latest
-# arrival at FF to the earliest, so that a link between leaves is captured
-# no later than it launches. Within a leaf the next flop is the nearest.
+# hold repair gave nearly every link a buffer. Each chain keeps its flops,
+# its head and its last flop, whose output net may also feed logic on its
+# way to scan_out. The other flops are taken leaf by leaf. The next leaf is
+# the nearest of those within 5 ps of the latest arrival at FF left, so a
+# link between leaves is captured at most 5 ps after it launches, which the
+# 10 ps that a link within a leaf has without buffers covers. Within a leaf
+# the next flop is the nearest.
 proc chain_next {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -509,54 +512,98 @@ proc chain_flops {index} {
 
 estimate_parasitics -placement
 sta::worst_slack_cmd max
+# Note every pin on each net but the scan inputs, which the order must keep
+proc net_loads {} {
+    set loads [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] ne "SI"} {
+                lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+        dict set loads [$net getName] [lsort $pins]
+    }
+    return $loads
+}
+
+proc distance {flop x y} {
+    lassign [$flop getLocation] fx fy
+    return [expr {abs($fx - $x) + abs($fy - $y)}]
+}
+
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set loads_before [net_loads]
 set chain_links 0
 set leaf_links 0
 for {set index 0} {$index < 16} {incr index} {
     lassign [chain_flops $index] head flops tail
+    set last [lindex $flops end]
     set leaves [dict create]
-    foreach flop $flops {
+    foreach flop [lrange $flops 0 end-1] {
         dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
     }
-    set keyed {}
+    set arrivals [dict create]
     dict for {leaf members} $leaves {
-        set pin [get_pins "[[lindex $members 0] getName]/CLK"]
-        lappend keyed [list [clock_arrival $pin ff] $members]
+        dict set arrivals $leaf [clock_arrival [get_pins "[[lindex $members 0] getName]/CLK"] ff]
     }
     set order {}
     lassign [[lindex $flops 0] getLocation] x y
-    foreach item [lsort -real -decreasing -index 0 $keyed] {
-        set members [lindex $item 1]
-        while {[llength $members]} {
-            set best 0
-            set best_distance 1e18
-            for {set position 0} {$position < [llength $members]} {incr position} {
-                lassign [[lindex $members $position] getLocation] fx fy
-                set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-                if {$distance < $best_distance} {
-                    lassign [list $position $distance] best best_distance
+    while {[dict size $leaves]} {
+        set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+        set best ""
+        set best_distance 1e18
+        dict for {leaf members} $leaves {
+            if {[dict get $arrivals $leaf] < $latest - 5.0} continue
+            foreach flop $members {
+                if {[distance $flop $x $y] < $best_distance} {
+                    lassign [list $leaf [distance $flop $x $y]] best best_distance
                 }
             }
-            set flop [lindex $members $best]
-            set members [lreplace $members $best $best]
+        }
+        set members [dict get $leaves $best]
+        dict unset leaves $best
+        dict unset arrivals $best
+        while {[llength $members]} {
+            set nearest 0
+            set nearest_distance 1e18
+            for {set position 0} {$position < [llength $members]} {incr position} {
+                set flop_distance [distance [lindex $members $position] $x $y]
+                if {$flop_distance < $nearest_distance} {
+                    lassign [list $position $flop_distance] nearest nearest_distance
+                }
+            }
+            set flop [lindex $members $nearest]
+            set members [lreplace $members $nearest $nearest]
             lappend order $flop
             lassign [$flop getLocation] x y
         }
     }
+    lappend order $last
     foreach flop $order {
         [$flop findITerm SI] disconnect
     }
-    $tail disconnect
     set previous $head
+    set count [dict create]
     foreach flop $order {
         [$flop findITerm SI] connect $previous
         set previous [[$flop findITerm QN] getNet]
+        dict set count [[[$flop findITerm CLK] getNet] getName] 1
     }
-    $tail connect $previous
     incr chain_links [expr {[llength $order] - 1}]
-    incr leaf_links [expr {[dict size $leaves] - 1}]
-    puts "chain $index: [llength $order] flops on [dict size $leaves] leaf nets"
+    incr leaf_links [expr {[dict size $count] - 1}]
+    puts "chain $index: [llength $order] flops on [dict size $count] leaf nets"
 }
-puts "chains: $leaf_links of $chain_links links between leaf nets"
+puts "chains: at least $leaf_links of $chain_links links between leaf nets"
+
+# Stop if the order moved any pin but a scan input
+set loads_after [net_loads]
+dict for {net pins} $loads_before {
+    if {![dict exists $loads_after $net] || [dict get $loads_after $net] ne $pins} {
+        error "ordering the chains changed the pins of net $net"
+    }
+}
 
 # Remove the buffers that fed only a chain link
 foreach inst [$block getInsts] {
