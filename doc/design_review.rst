@@ -195,4 +195,35 @@ F21  The second ECO round repaired only a        minor     The second round also
      stayed at +2.1 ps of hold at FF, a margin             Resumed from the first round, it inserted
      that flat timing at the top can use up.               5 buffers, and hold at FF came to
                                                            +10.7 ps.
+F22  The macro clock wires speed up less at FF   serious   The south row's driver feeds a repeater     scripts/check_clocks.tcl;
+     than the register tree's cells. The latest            among its macros. Each group is set on the  runs/signoff_sixth.rst
+     ``sram_early`` member was 16.2 ps late of             mean of its SS and FF errors. On the
+     its scaled offset at FF with the tree's               extracted wires the ECO centres the
+     head buffers LVT, and the south row's net             members with the tree's head buffers and
+     moved 15 ps between runs with its routed              sizes each member's buffer against both
+     layers.                                               corners.
+F23  Hold buffers were 8.86% of cell area        serious   After the schedule each chain takes its     scripts/check_area.tcl (hold buffers
+     (9,981), 6,724 of them on scan chain                  flops leaf by leaf, latest leaf at FF       by class); runs/signoff_sixth.rst
+     links. Half the links joined different                first. Both ECO rounds repair hold at the
+     leaves, up to 50 ps apart at FF, and the              stages' 10 ps margin.
+     first ECO round's extra 10 ps of margin
+     buffered 3,632 links within one leaf that
+     had 10 to 20 ps already.
+F24  The ECO's incremental global route held     minor     Both take the same adjustments from         flow logs of global route and ECO
+     back a quarter of every layer, where the              flow/scripts/routing.tcl.
+     global-route stage holds back 15% of M4 to
+     M7.
+F25  Two mutants survived the bench, and only    minor     Both are proved equivalent at the ports     make mutant_proofs
+     reasoning said that neither shows at the              with sby (k-induction on smtbmc z3, and
+     ports.                                                abc pdr), each with a control patch on the
+                                                           same line that must fail.
+F26  The run records gave the worst slack but    minor     scripts/worst_paths.tcl gives the worst     make signoff_scripts;
+     not the paths, so the SRAM compare and the            setup and hold path of each class on the    doc/integration.rst
+     mirror loop, the named risks, showed no               final database.
+     slack of their own.
+F27  The Liberty models timed each output at     minor     The models are written without the SDC's    scripts/check_views.tcl, run by make
+     the SDC's 4 fF before their tables added              loads, shift has models at SS and FF, and   views
+     the chip's load, about 12 ps of                       make views compares the models with the
+     clock-to-output too much at SS, and shift             flat database by port group.
+     had no model.
 ===  ==========================================  ========  ==========================================  =====================================

@@ -3,8 +3,10 @@ Integration notes
 
 The block is a hard macro of 173.340 x 225.450 um (fixed at RTL freeze) with its
 signal and supply pins on M4 to M7. M8 and M9 are left free for the chip's
-grid, and nothing of the block is routed above M7. You place two copies on
-the analyzer chip, one for each probed link.
+grid, and nothing of the block is drawn above M7. You place two copies on
+the analyzer chip, one for each probed link. The abstract LEF blocks M1 to
+M7 over the whole outline, so the chip routes across the block on M8 and
+M9 only.
 
 Pins
 ----
@@ -23,17 +25,32 @@ VDD, VSS                       top       M7 straps across the full height
 
 The doc/floorplan.rst pin table gives the order within each group. The
 south-west corner (28 x 28 um) is kept free of cells and of M1 to M3 for the
-chip's process and thermal monitor; you may route over it on M4 and above.
+chip's process and thermal monitor, and the abstract carries that blockage.
 
 Clocks and resets
 -----------------
 
 ``core_clk`` (1.0 GHz) and ``hclk`` (400 MHz) are asynchronous to each other
 and enter on their own pins. Each feeds a clock mux at the root of its tree,
-which selects ``scan_clk`` while ``scan_mode`` is high. Port budgets count
-from the mean clock arrival at the block's registers, so the chip's tree
-should deliver ``core_clk`` to the pin with the latency that the Liberty view
-gives for the block's internal tree.
+which selects ``scan_clk`` while ``scan_mode`` is high. The port budgets
+count from the mean clock arrival at the block's registers. The SDC takes
+the register nearest that mean as its reference pin, so you time the
+budgets from that register's arrival. The chip's tree should deliver
+``core_clk`` to the pin early enough that the block's registers, which sit
+this much after the pin, line up with the chip's own. The figures below
+are from the signed-off database of commit 502d15d.
+
+==========  ======  ==========================  ==============================
+clock       corner  mean register arrival (ps)  reference register, early to
+                                                late (ps)
+==========  ======  ==========================  ==============================
+core_clk    SS      272.7                       262.2 to 283.2
+core_clk    FF      190.8                       184.5 to 197.1
+hclk        SS      92.8                        89.0 to 96.5
+hclk        FF      62.2                        60.3 to 64.2
+scan_clk    SS      364.1                       352.9 to 375.3
+scan_clk    FF      250.3                       243.4 to 257.3
+==========  ======  ==========================  ==============================
 
 =========================  =========================================================
 port group                 budget at the block's pins (func)
@@ -52,29 +69,135 @@ asynchronously and are released through the block's own synchronizers. Hold
 crossings). ``scan_mode`` and ``scan_en`` are static in each mode and must be
 low in functional operation.
 
+Scan chains
+-----------
+
+Sixteen chains run from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14
+hold the core_clk registers, 704 or 705 flops each, and chain 15 holds the
+94 hclk registers, so that no chain crosses between the trees. The two
+stages of each synchronizer are left out of the chains. Every scan flop is
+an SDFHx1, which has only an inverted output, so each flop inverts the bit
+that it passes on. The netlist of ``make views`` gives the order and the
+inversions.
+
+To shift, set ``scan_mode`` to 1, which puts ``scan_clk`` on both trees,
+hold ``scan_en`` at 1 and both resets high, and clock ``scan_clk`` at up to
+100 MHz. The tester drives ``scan_in`` and strobes ``scan_out`` with 4 ns of
+the 10 ns period on each side, counted from the ``scan_clk`` arrivals above.
+Only shift is timed. No capture mode is signed off, and no test patterns
+are delivered. scripts/scan_shift.sh flushes a pattern through every chain
+of the final netlist.
+
 Power
 -----
 
 VDD and VSS are M7 straps 0.544 um wide, one pair every 10.8 um across the
-block. The chip's M8 straps must cross them at most every 10.8 um for each
-net. Each VDD strap then carries about 10 mA (100 mW at 0.63 V spread over
-sixteen straps), and the drop along 10.8 um of M7 between two M8 crossings
-is about 1.2 mV where the logic draws most. The block's grid was sized for
-about 7 mV of the 2% (12.6 mV) budget at the slow corner, with the M7 straps
-fed at every M8 crossing, and the chip's grid above M7 must stay within the
-remainder. The Power grid document gives the drop that sign-off measured
-with the grid fed at those crossings.
+block. The block expects the chip's M8 straps to cross them every 10.8 um
+for each net, at the feed points that signoff/flc.sources.toml lists (one
+at each crossing of an M8 strap and an M7 strap of the same net). Each VDD
+strap then carries about 10 mA (100 mW at 0.63 V spread over sixteen
+straps).
+
+The hand-off sheet's limit of 2% of the supply for each rail is shared
+between the levels, since their drops add. The block's own grid, fed at
+those crossings, drops 1.37% on VDD and 1.41% on VSS at the slow corner,
+which leaves the chip's grid above M7 the rest of the chip's budget at
+each crossing. Sign-off solves that drop from the power of the bench's
+sustained workload (the ``workload`` run, both directions at one flit a
+cycle) on the final netlist with extracted parasitics, 97.2 mW at SS, of
+which the ten macros take 35 mW as the hand-off sheet states (4 mW for
+each 256x128 macro and 1.5 mW for each 256x32 macro). The Power grid
+document gives the derivation.
 
 Views
 -----
 
 ``make views`` writes the hand-off views from the final routed database
-into build/flc/views/: the GDS, an abstract LEF, Liberty for SS, TT and FF,
+into build/flc/views/: the GDS, an abstract LEF, the timing models below,
 the netlist, one SPEF and the SDC of both modes. The kit's extraction rules
-have a single corner, so the one SPEF serves SS, TT and FF. Each Liberty
-view is written in an OpenROAD session with only its own corner loaded, from
-an SDC without driving cells, so the clock-to-output times of one corner do
-not leak into another. The Liberty views cover the functional mode only;
-scan shift is the block's own sign-off. The macros' timing rests on the
-fakeram views, which exist only at the typical corner, so figures that depend
-on them are estimates.
+have a single corner, so the one SPEF serves SS, TT and FF.
+
+================================================  ==========  ==========  ===============
+files                                             mode        corners     clocks
+================================================  ==========  ==========  ===============
+``flc_top_ss.lib``, ``flc_top_tt.lib``,           functional  SS, TT, FF  core_clk, hclk
+``flc_top_ff.lib``
+``flc_top_shift_ss.lib``, ``flc_top_shift_ff.lib``  scan shift  SS, FF      scan_clk
+================================================  ==========  ==========  ===============
+
+Each model is written in an OpenROAD session with only its own corner
+loaded, from the mode's SDC without driving cells and output loads. Every
+input has setup and hold arcs to the clock that captures it, and every
+output has a clock-to-output arc whose table spans the load on the pin.
+The arcs contain the block's clock tree, so you time the block with
+propagated clocks. The functional models are written with ``scan_mode`` at
+0, and ``scan_en`` is timed as a core_clk input. The shift models are
+written with ``scan_mode`` and ``scan_en`` at 1 and have no arcs from
+either pin, nor any on ``core_clk`` and ``hclk``, whose muxes select
+``scan_clk``.
+
+The arcs do not contain the 5% OCV derates, the clock uncertainty, the
+input drivers or the earliest clock-to-output time: each output arc is the
+latest one. On the database of commit 502d15d the block therefore looked up
+to 47 ps better on setup at SS and 25 ps better on hold at FF through the
+models than in its own sign-off in functional mode, and 54 ps and 30 ps
+better in shift. Budget that margin at the boundary, or time the block flat
+from the delivered netlist and SPEF, as sign-off does.
+
+To time scan shift at the chip, read ``flc_top_shift_ss.lib`` for setup and
+``flc_top_shift_ff.lib`` for hold, bring the chip's scan clock to
+``scan_clk`` and propagate it, and set ``scan_mode`` and ``scan_en`` to 1 at
+the block by case analysis. Chain hold at FF is the tight case.
+
+``make views`` then checks the views (scripts/check_views.tcl). A wrapper
+that holds the block as its Liberty model and abstract is timed at the
+block's port budgets, counted from the reference register's arrivals, and
+compared, port group by port group, with the flat database timed with its
+SPEF without derates: setup at SS and hold at FF, in both modes. Each
+group must agree within 5 ps. Three things are left between the two. The
+model's clock port is characterized with a step input, which makes the
+clock mux about 2.3 ps faster at SS than behind the BUFx4 driver, the port
+wire is lumped into the pin capacitance, and the check arcs are scalar in
+the input slew. The largest difference seen on a good model was 3.8 ps. A
+model of the wrong corner was 66 to 173 ps off, and a model with the
+output load counted twice about 10 ps off, so 5 ps catches both and stays
+above the residue. The same script reads the abstract LEF back and fails on
+a pin off its edge or layer, anything on M8 or M9, or a missing M1 to M3
+blockage over the keep-out. The macros' timing rests on the fakeram views,
+which exist only at the typical corner, so figures that depend on them are
+estimates.
+
+Worst paths
+-----------
+
+scripts/worst_paths.tcl gives the worst path of each class on the final
+routed database, with the routing extracted, setup at SS and hold at FF, in
+functional mode and for the chain links also in shift. The table is from
+the signed-off database of commit 502d15d. The SRAM compare and the mirror
+loop are the hand-off sheet's named risks. The mailbox crossings are
+bounded by set_max_delay, so their slack is against that bound, and the
+constraints cut their hold check.
+
+=============================  ============  ==========  =======================================================================  ==================================================
+class                          check         slack (ps)  startpoint                                                               endpoint
+=============================  ============  ==========  =======================================================================  ==================================================
+flit ports to port registers   SS setup      215.9       ``up_flit[451]``                                                         ``u_up_ingress.flit_q[451]$_DFF_P_/D``
+flit ports to port registers   FF hold       18.0        ``up_flit[246]``                                                         ``u_up_ingress.flit_q[246]$_DFF_P_/D``
+CRC registers to retry mirror  SS setup      227.4       ``u_up_crc_check.decode_early_request_q[1]$_DFFE_PP_/QN``                ``u_retry_mirror.requested_q[0]$_SDFFE_PP0P_/D``
+CRC registers to retry mirror  FF hold       19.5        ``u_up_crc_check.decode_early_subtype_q[1]$_DFFE_PP_/QN``                ``u_retry_mirror.dn_retry_error_q$_SDFF_PP0_/D``
+SRAM read to compare capture   SS setup      152.5       ``u_up_shadow_buffer.u_slot0.u_macro/rd_out[16]``                        ``u_up_shadow_buffer.mismatch_q$_SDFF_PP0_/D``
+SRAM read to compare capture   FF hold       171.4       ``u_dn_shadow_buffer.u_slot1.u_macro/rd_out[75]``                        ``u_dn_shadow_buffer.mismatch_q$_SDFF_PP0_/D``
+write buses to macros          SS setup      356.0       ``u_up_shadow_buffer.port_slots_q[404]$_DFF_P_/QN``                      ``u_up_shadow_buffer.u_slot3.u_macro/wd_in[20]``
+write buses to macros          FF hold       35.9        ``u_up_shadow_buffer.port_crc_q[11]$_DFF_P_/QN``                         ``u_up_shadow_buffer.u_crc_seq.u_macro/wd_in[11]``
+trace and trigger outputs      SS setup      197.9       ``u_trigger.trig_out_q[0]$_SDFF_PP0_/QN``                                ``trig_out[0]``
+trace and trigger outputs      FF hold       40.7        ``u_trace.trace_data[155]$_DFFE_PP_/QN``                                 ``trace_data[155]``
+trace_ready input              SS setup      31.4        ``trace_ready``                                                          ``u_trace.trace_data[41]$_DFFE_PP_/D``
+trace_ready input              FF hold       30.3        ``trace_ready``                                                          ``u_trace.trace_tag[7]$_DFFE_PP_/D``
+AHB-Lite                       SS setup      1013.5      ``hsize[1]``                                                             ``u_ahb_slave.hresp$_DFF_P_/D``
+AHB-Lite                       FF hold       16.3        ``hwdata[27]``                                                           ``u_mailbox.wdata_q[27]$_DFFE_PP_/D``
+mailbox crossings              SS max delay  677.8       ``u_regs.error_q$_SDFFE_PP0P_/QN``                                       ``u_ahb_slave.hresp$_DFF_P_/D``
+mailbox crossings              FF hold       cut         no hold check                                                            82 endpoints
+chain links                    SS setup      642.8       ``g_comparator[0].g_dn.u_comparator.g_value[0].match_q[10]$_DFF_P_/QN``  ``u_dn_unpack.records_q[25]$_SDFF_PN0_/SI``
+chain links                    FF hold       10.7        ``u_up_shadow_buffer.operand_slots_q[441]$_DFF_P_/QN``                   ``u_trace.fifo_q[29]$_DFFE_PP_/SI``
+chain links (shift)            FF hold       10.7        ``u_up_shadow_buffer.operand_slots_q[441]$_DFF_P_/QN``                   ``u_trace.fifo_q[29]$_DFFE_PP_/SI``
+=============================  ============  ==========  =======================================================================  ==================================================

@@ -35,4 +35,5 @@ fourth full run, ECO        368ca66  ECO and finish      +20.7     0          +2
 fifth full run, clean       5eb4f07  sign-off            +20.7     0          +2.1        0         0     9,686          signoff_fifth.rst
 ECO hold floor trial        502d15d  ECO and finish      +20.7     0          +10.7       0         0     9,687          signoff_fifth.rst
 fifth full run, hold floor  502d15d  sign-off            +20.7     0          +10.7       0         0     9,687          signoff_fifth.rst
+closure trial               434e63e  sign-off (failed)   +17.6     0          +10.1       0         0     9,209          signoff_sixth.rst
 ==========================  =======  ==================  ========  =========  ==========  ========  ====  =============  ==========================

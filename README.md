@@ -11,22 +11,28 @@ AHB-Lite slave on a 400 MHz clock.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is the final GDS of the clean run of commit 502d15d (drawn by
-`flow/scripts/layout_image.py`): the dn macro row along the north edge,
-the up row along the south edge, the flit pins on the west edge and the
+The picture is drawn from the final DEF of the clean run of commit 502d15d
+by `flow/scripts/layout_image.py`: the dn macro row along the north edge and
+the up row along the south edge, the standard cells in grey with the clock
+nets over them, the pins as marks on each edge by interface, and the
 keep-out in the south-west corner. The macros have no layout in the kit and
 are drawn as their outlines.
 
-**Status: signed off.** `make signoff THREADS=8 SIGNOFF_ARGS=--record`,
-run without a break in a clean clone of commit 502d15d with an empty
-`build/`, ended in SIGNOFF PASS, with 28 checks passed in both modes at SS,
-TT and FF, and the project's own scripts passed: clock insertion, skew and
-the skew schedule, the area shares, the scan shift simulation and the
-four-state simulation. It took 2 h 26 min and recorded runs/signoff.csv.
-Figures below come from that run (runs/signoff_fifth.rst). An earlier
-clean run of commit 5eb4f07, without the ECO's hold floor, also passed and
-repeated the fourth full run's figures exactly. The commits after 502d15d
-change only records and documents.
+**Status: signed off at commit 502d15d; the closure changes since then are
+not yet signed off.** `make signoff THREADS=8 SIGNOFF_ARGS=--record`, run
+without a break in a clean clone of commit 502d15d with an empty `build/`,
+ended in SIGNOFF PASS, with 28 checks passed in both modes at SS, TT and
+FF, and the project's own scripts passed (runs/signoff_fifth.rst). The
+targets table below gives that run's figures. The commits after it change
+the clock tree stage (the south macro row's repeater, the schedule set at
+both corners, the scan chains ordered by clock leaf), the ECO stage (hold
+margin, layer adjustments, the macro buffers centred and sized on the
+routed wires), the timing models and the checks (runs/signoff_sixth.rst).
+A trial of those changes from the fifth run's placement took the hold
+buffers from 8.86% to 3.31% of the cell area and the latest `sram_early`
+member from 16.2 to 11.7 ps of its offset at FF, but its chain order broke
+the netlist's function, which sign-off's equivalence check caught. The
+clean run of the fixed flow, commit b00e2b6, has not finished.
 
 ## RTL freeze
 
@@ -75,35 +81,32 @@ Closed with the runs in runs/: the specification, interface and review
 table; the RTL, frozen; the reference model, generated cases and Murphi
 models; the testbench with 99.0% line and 98.2% branch coverage; the
 constraints of both modes; every flow stage from synthesis to GDS, with the
-hand-off views (GDS, abstract LEF, Liberty for SS, TT and FF, netlist, SPEF
-and the SDC of both modes) from `make views`; and sign-off, with every
+hand-off views (GDS, abstract LEF, Liberty, netlist, SPEF and the SDC of
+both modes) from `make views`; and sign-off of commit 502d15d, with every
 check of `signoff run signoff/flc.toml` passed in both modes and the
 project's own scripts passed. signoff/pending has no row.
 
 Open:
 
-- Two mutants survive the bench (29 of 30 and 19 of 20 caught, against 26
-  and 14 required), and sign-off's search did not prove either equivalent.
-  By reasoning, neither shows at the ports, so no test is written for them.
-  With u_trace.new_word held at 1 in the trace FIFO's write enable
-  (rtl/flc_trace.sv, line 119), the entry at the write pointer is written
-  on every cycle, but nine entries hold at most eight words, so that entry
-  is never read before a new word replaces it. With u_regs.lookup_q
-  inverted in the read-data select (rtl/flc_regs.sv, line 243), `rdata_q`
-  takes the staged word one edge later, on every edge without a lookup,
-  and the stage registers change only on an access. The mailbox's
-  acknowledgment, synchronized into hclk, comes later still, so the hclk
-  side reads the same word.
+- The clean run of the closure changes (commit b00e2b6) has not finished,
+  so no sign-off covers them yet.
+- The flit inputs keep 2,517 of the trial's 3,018 hold buffers. Their
+  minimum input delay is 0 ps from the mean register arrival, and the flit
+  port registers are the tree's latest clock pins, up to 28 ps after the
+  mean at FF.
+- The latest `sram_early` member in the trial, the dn CRC and sequence
+  macro, is 11.7 ps late of its scaled offset at FF, against about 10 ps
+  aimed at and 20 allowed.
+- The timing models carry no OCV derates, so through them the block looks
+  up to 47 ps better on setup and 25 ps better on hold than in its own
+  sign-off (doc/integration.rst).
 
-Weaknesses seen in the run: the latest `sram_early` macro is 16.2 ps from
-its scaled offset at FF against 20 allowed, and the register tree's first
-two buffers are LVT to get there. Hold at FF is +10.7 ps in func and
-+10.1 ps in shift, which leaves the chip's flat timing little room. The
-ECO stage's incremental global route holds back a quarter of every layer,
-where the global-route stage holds back 15% on M4 to M7, so the two stages
-do not judge congestion alike. Both ECO rounds routed with no violation. The macros' clock wires are
-routed where the global router puts them, so their delay moved by 15 ps
-between the third and fourth runs.
+The two mutants that survive the bench (29 of 30 and 19 of 20 caught,
+against 26 and 14 required) are proved equivalent to the design at the
+ports by `make mutant_proofs` (2 min 11 s at 4 threads, both proofs passed
+and every control refuted), in functional mode with 2 to 3 core_clk cycles
+per hclk cycle, from the first release of both resets. Sign-off's mutant
+check still counts them as survivors.
 
 The Murphi models of the retry rules are run by `make model` outside CI.
 
@@ -121,11 +124,12 @@ project's sign-off), OpenROAD and OpenSTA, OpenROAD-flow-scripts in
 | `make place` | synthesis and the flow stages through detailed placement into `build/flc/` |
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets |
 | `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the stages after placement, each saving its database in `build/flc/`; `eco` runs both ECO rounds |
-| `make signoff_scripts` | the project's own checks on the final database: clocks and schedule, area shares, scan shift, four-state reset simulation |
-| `make views` | the hand-off views from the final database into `build/flc/views/` |
+| `make signoff_scripts` | the project's own checks on the final database: clocks and schedule, area shares and hold buffers by class, scan shift, four-state reset simulation, worst paths by class |
+| `make views` | the hand-off views from the final database into `build/flc/views/` (GDS, abstract LEF, Liberty for func at SS, TT and FF and for shift at SS and FF, netlist, SPEF, SDC of both modes), then the view check |
 | `make power_sources` | regenerates signoff/flc.sources.toml, the supply feed points at the chip's M8 crossings, from the power grid |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make model` | runs the two Murphi models |
+| `make mutant_proofs` | proves the two surviving mutants equivalent to the design at the ports, with sby |
 | `bash tb/run.sh [RUN...]` | builds the bench with Verilator and runs it outside sign-off |
 
 `build/` holds every result and is rebuilt from the committed files.
@@ -138,6 +142,7 @@ project's sign-off), OpenROAD and OpenSTA, OpenROAD-flow-scripts in
 | tb/ | testbench and the macro models that write the word as given |
 | model/ | Python reference model, case generator, Murphi models |
 | tests/cases/ | directed cases generated by model/gen_cases.py |
+| formal/ | mutant equivalence proofs (sby) and their patches |
 | constraints/ | func.sdc and shift.sdc |
 | flow/ | synthesis settings and the Tcl stages |
 | signoff/ | sign-off configuration and the specification's limits |
