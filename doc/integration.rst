@@ -158,10 +158,10 @@ group must agree within 5 ps. Three things are left between the two. The
 model's clock port is characterized with a step input, which makes the
 clock mux about 2.3 ps faster at SS than behind the BUFx4 driver, the port
 wire is lumped into the pin capacitance, and the check arcs are scalar in
-the input slew. The largest difference seen on a good model was 3.8 ps. A
-model of the wrong corner was 66 to 173 ps off, and a model with the
-output load counted twice about 10 ps off, so 5 ps catches both and stays
-above the residue. The same script reads the abstract LEF back and fails on
+the input slew. The largest difference on the signed-off models is 3.8 ps.
+On the database of commit 502d15d, a model of the wrong corner was 66 to
+173 ps off and a model with the output load counted twice about 10 ps off,
+so 5 ps catches both and stays above the residue. The same script reads the abstract LEF back and fails on
 a pin off its edge or layer, anything on M8 or M9, or a missing M1 to M3
 blockage over the keep-out. The macros' timing rests on the fakeram views,
 which exist only at the typical corner, so figures that depend on them are
