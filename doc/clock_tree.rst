@@ -123,35 +123,24 @@ extracted from the routing, which ``make signoff_scripts`` runs.
 Measured schedule
 -----------------
 
-``scripts/check_clocks.tcl`` on the final database of the fourth full run
-(runs/signoff_fourth.rst), with OpenRCX parasitics. Both clean runs of the
-fifth full run (runs/signoff_fifth.rst) gave the same figures. Offsets are midway
+``scripts/check_clocks.tcl`` on the final database of the clean run of
+commit b00e2b6 (runs/signoff_sixth.rst), with OpenRCX parasitics. Offsets are midway
 between early and late arrivals, insertion is the late arrival with the 5%
 derate, and the FF target is the SS offset scaled by the ratio of the
-unscheduled means (0.700).
+unscheduled means (0.698).
 
 =========================  ===================================  ===================================
 figure                     SS                                   FF
 =========================  ===================================  ===================================
-unscheduled registers      241.2 to 293.9 ps, mean 273.4 ps     162.7 to 219.2 ps, mean 191.3 ps
-core_clk skew              52.7 ps                              56.5 ps
-core_clk insertion         320.1 ps                             237.8 ps
-``sram_early``             -118.7 ps (-125.3 to -113.0),        -73.6 ps (-80.2 to -67.7),
-                           target -120                          target -83.9
-``decode_early``           -49.5 ps (-57.4 to -41.8),           -36.7 ps (-41.2 to -32.4),
-                           target -50                           target -35.0
-hclk insertion             104.0 ps, spread 3.8 ps              69.9 ps, spread 3.8 ps
+unscheduled registers      239.0 to 294.8 ps, mean 273.1 ps     161.5 to 219.9 ps, mean 190.7 ps
+core_clk skew              55.8 ps                              58.4 ps
+core_clk insertion         321.1 ps                             238.6 ps
+``sram_early``             -117.2 ps (-124.4 to -103.7),        -80.3 ps (-88.2 to -70.1),
+                           target -120                          target -83.8
+``decode_early``           -45.2 ps (-49.5 to -40.9),           -33.7 ps (-36.1 to -31.4),
+                           target -50                           target -34.9
+hclk insertion             104.6 ps, spread 4.2 ps              70.4 ps, spread 4.1 ps
 =========================  ===================================  ===================================
-
-The latest ``sram_early`` members are the south row's slot 0 macro and its
-CRC and sequence macro (read on the routed database before the ECO, which
-keeps the clock wires). The routed
-tree came out 9 ps later than in the third run, and the macros 15 ps later,
-because the south row's macro net was routed with more of its length on
-M5 (4,432 ohm against 3,775 ohm). The ECO stage's two LVT swaps at the head
-of the register tree then moved the registers about 9 ps later at SS and
-3 ps at FF, which is why the SS group sits near its offset while the FF
-group is 10 ps short of its scaled one.
 
 Shift mode
 ----------

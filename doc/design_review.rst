@@ -201,7 +201,8 @@ F22  The macro clock wires speed up less at FF   serious   The south row's drive
      its scaled offset at FF with the tree's               extracted wires the ECO centres the
      head buffers LVT, and the south row's net             members with the tree's head buffers and
      moved 15 ps between runs with its routed              sizes each member's buffer against both
-     layers.                                               corners.
+     layers.                                               corners. Not fixed: in the sixth run the
+                                                           worst member was still 16.3 ps off, at SS.
 F23  Hold buffers were 8.86% of cell area        serious   After the schedule each chain takes its     scripts/check_area.tcl (hold buffers
      (9,981), 6,724 of them on scan chain                  flops leaf by leaf, latest leaf at FF       by class); runs/signoff_sixth.rst
      links. Half the links joined different                first. Both ECO rounds repair hold at the

@@ -60,7 +60,7 @@ clock tree.
 .. image:: images/placed.png
    :width: 50%
 
-The picture shows the detailed placement of the clean run of commit 502d15d,
+The picture shows the detailed placement of the clean run of commit b00e2b6,
 drawn by flow/scripts/layout_image.py: macros with their names, standard
 cells in grey, the keep-out, and the pins by interface on each edge.
 

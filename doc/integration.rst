@@ -38,18 +38,18 @@ the register nearest that mean as its reference pin, so you time the
 budgets from that register's arrival. The chip's tree should deliver
 ``core_clk`` to the pin early enough that the block's registers, which sit
 this much after the pin, line up with the chip's own. The figures below
-are from the signed-off database of commit 502d15d.
+are from the signed-off database of commit b00e2b6.
 
 ==========  ======  ==========================  ==============================
 clock       corner  mean register arrival (ps)  reference register, early to
                                                 late (ps)
 ==========  ======  ==========================  ==============================
-core_clk    SS      272.7                       262.2 to 283.2
-core_clk    FF      190.8                       184.5 to 197.1
-hclk        SS      92.8                        89.0 to 96.5
-hclk        FF      62.2                        60.3 to 64.2
-scan_clk    SS      364.1                       352.9 to 375.3
-scan_clk    FF      250.3                       243.4 to 257.3
+core_clk    SS      272.4                       262.0 to 282.8
+core_clk    FF      190.3                       183.9 to 196.7
+hclk        SS      93.0                        89.3 to 96.8
+hclk        FF      62.4                        60.5 to 64.4
+scan_clk    SS      364.6                       352.6 to 376.6
+scan_clk    FF      250.4                       243.8 to 256.9
 ==========  ======  ==========================  ==============================
 
 =========================  =========================================================
@@ -100,11 +100,11 @@ straps).
 
 The hand-off sheet's limit of 2% of the supply for each rail is shared
 between the levels, since their drops add. The block's own grid, fed at
-those crossings, drops 1.37% on VDD and 1.41% on VSS at the slow corner,
+those crossings, drops 1.36% on VDD and 1.37% on VSS at the slow corner,
 which leaves the chip's grid above M7 the rest of the chip's budget at
 each crossing. Sign-off solves that drop from the power of the bench's
 sustained workload (the ``workload`` run, both directions at one flit a
-cycle) on the final netlist with extracted parasitics, 97.2 mW at SS, of
+cycle) on the final netlist with extracted parasitics, 96.4 mW at SS, of
 which the ten macros take 35 mW as the hand-off sheet states (4 mW for
 each 256x128 macro and 1.5 mW for each 256x32 macro). The Power grid
 document gives the derivation.
@@ -138,9 +138,9 @@ either pin, nor any on ``core_clk`` and ``hclk``, whose muxes select
 
 The arcs do not contain the 5% OCV derates, the clock uncertainty, the
 input drivers or the earliest clock-to-output time: each output arc is the
-latest one. On the database of commit 502d15d the block therefore looked up
-to 47 ps better on setup at SS and 25 ps better on hold at FF through the
-models than in its own sign-off in functional mode, and 54 ps and 30 ps
+latest one. On the database of commit b00e2b6 the block therefore looked
+up to 46 ps better on setup at SS and 23 ps better on hold at FF through
+the models than in its own sign-off in functional mode, and 54 ps and 29 ps
 better in shift. Budget that margin at the boundary, or time the block flat
 from the delivered netlist and SPEF, as sign-off does.
 
@@ -158,7 +158,7 @@ group must agree within 5 ps. Three things are left between the two. The
 model's clock port is characterized with a step input, which makes the
 clock mux about 2.3 ps faster at SS than behind the BUFx4 driver, the port
 wire is lumped into the pin capacitance, and the check arcs are scalar in
-the input slew. The largest difference on the signed-off models is 3.8 ps.
+the input slew. The largest difference on the signed-off models is 4.2 ps.
 On the database of commit 502d15d, a model of the wrong corner was 66 to
 173 ps off and a model with the output load counted twice about 10 ps off,
 so 5 ps catches both and stays above the residue. The same script reads the abstract LEF back and fails on
@@ -173,31 +173,31 @@ Worst paths
 scripts/worst_paths.tcl gives the worst path of each class on the final
 routed database, with the routing extracted, setup at SS and hold at FF, in
 functional mode and for the chain links also in shift. The table is from
-the signed-off database of commit 502d15d. The SRAM compare and the mirror
+the signed-off database of commit b00e2b6. The SRAM compare and the mirror
 loop are the hand-off sheet's named risks. The mailbox crossings are
 bounded by set_max_delay, so their slack is against that bound, and the
 constraints cut their hold check.
 
-=============================  ============  ==========  =======================================================================  ==================================================
+=============================  ============  ==========  =======================================================================  =======================================================================
 class                          check         slack (ps)  startpoint                                                               endpoint
-=============================  ============  ==========  =======================================================================  ==================================================
-flit ports to port registers   SS setup      215.9       ``up_flit[451]``                                                         ``u_up_ingress.flit_q[451]$_DFF_P_/D``
-flit ports to port registers   FF hold       18.0        ``up_flit[246]``                                                         ``u_up_ingress.flit_q[246]$_DFF_P_/D``
-CRC registers to retry mirror  SS setup      227.4       ``u_up_crc_check.decode_early_request_q[1]$_DFFE_PP_/QN``                ``u_retry_mirror.requested_q[0]$_SDFFE_PP0P_/D``
-CRC registers to retry mirror  FF hold       19.5        ``u_up_crc_check.decode_early_subtype_q[1]$_DFFE_PP_/QN``                ``u_retry_mirror.dn_retry_error_q$_SDFF_PP0_/D``
-SRAM read to compare capture   SS setup      152.5       ``u_up_shadow_buffer.u_slot0.u_macro/rd_out[16]``                        ``u_up_shadow_buffer.mismatch_q$_SDFF_PP0_/D``
-SRAM read to compare capture   FF hold       171.4       ``u_dn_shadow_buffer.u_slot1.u_macro/rd_out[75]``                        ``u_dn_shadow_buffer.mismatch_q$_SDFF_PP0_/D``
-write buses to macros          SS setup      356.0       ``u_up_shadow_buffer.port_slots_q[404]$_DFF_P_/QN``                      ``u_up_shadow_buffer.u_slot3.u_macro/wd_in[20]``
-write buses to macros          FF hold       35.9        ``u_up_shadow_buffer.port_crc_q[11]$_DFF_P_/QN``                         ``u_up_shadow_buffer.u_crc_seq.u_macro/wd_in[11]``
-trace and trigger outputs      SS setup      197.9       ``u_trigger.trig_out_q[0]$_SDFF_PP0_/QN``                                ``trig_out[0]``
-trace and trigger outputs      FF hold       40.7        ``u_trace.trace_data[155]$_DFFE_PP_/QN``                                 ``trace_data[155]``
-trace_ready input              SS setup      31.4        ``trace_ready``                                                          ``u_trace.trace_data[41]$_DFFE_PP_/D``
-trace_ready input              FF hold       30.3        ``trace_ready``                                                          ``u_trace.trace_tag[7]$_DFFE_PP_/D``
-AHB-Lite                       SS setup      1013.5      ``hsize[1]``                                                             ``u_ahb_slave.hresp$_DFF_P_/D``
-AHB-Lite                       FF hold       16.3        ``hwdata[27]``                                                           ``u_mailbox.wdata_q[27]$_DFFE_PP_/D``
-mailbox crossings              SS max delay  677.8       ``u_regs.error_q$_SDFFE_PP0P_/QN``                                       ``u_ahb_slave.hresp$_DFF_P_/D``
+=============================  ============  ==========  =======================================================================  =======================================================================
+flit ports to port registers   SS setup      214.9       ``up_flit[421]``                                                         ``u_up_ingress.flit_q[421]$_DFF_P_/D``
+flit ports to port registers   FF hold       12.1        ``up_flit[47]``                                                          ``u_up_ingress.flit_q[47]$_DFF_P_/D``
+CRC registers to retry mirror  SS setup      217.8       ``u_up_crc_check.decode_early_request_q[1]$_DFFE_PP_/QN``                ``u_retry_mirror.requested_q[0]$_SDFFE_PP0P_/D``
+CRC registers to retry mirror  FF hold       11.4        ``u_up_crc_check.decode_early_subtype_q[0]$_DFFE_PP_/QN``                ``u_retry_mirror.up_retry_error_q$_SDFF_PP0_/D``
+SRAM read to compare capture   SS setup      172.7       ``u_up_shadow_buffer.u_slot0.u_macro/rd_out[16]``                        ``u_up_shadow_buffer.mismatch_q$_SDFF_PP0_/D``
+SRAM read to compare capture   FF hold       174.7       ``u_dn_shadow_buffer.u_slot1.u_macro/rd_out[75]``                        ``u_dn_shadow_buffer.mismatch_q$_SDFF_PP0_/D``
+write buses to macros          SS setup      353.8       ``u_up_shadow_buffer.port_slots_q[404]$_DFF_P_/QN``                      ``u_up_shadow_buffer.u_slot3.u_macro/wd_in[20]``
+write buses to macros          FF hold       47.4        ``u_dn_shadow_buffer.port_slots_q[31]$_DFF_P_/QN``                       ``u_dn_shadow_buffer.u_slot0.u_macro/wd_in[31]``
+trace and trigger outputs      SS setup      220.7       ``u_trigger.trig_out_q[0]$_SDFF_PP0_/QN``                                ``trig_out[0]``
+trace and trigger outputs      FF hold       37.3        ``u_trace.trace_data[155]$_DFFE_PP_/QN``                                 ``trace_data[155]``
+trace_ready input              SS setup      23.4        ``trace_ready``                                                          ``u_trace.trace_data[37]$_DFFE_PP_/D``
+trace_ready input              FF hold       9.9         ``trace_ready``                                                          ``u_trace.trace_tag[0]$_DFFE_PP_/D``
+AHB-Lite                       SS setup      1014.7      ``hsize[1]``                                                             ``u_ahb_slave.hresp$_DFF_P_/D``
+AHB-Lite                       FF hold       10.4        ``u_core_reset_state_sync.stage1_q$_DFF_P_/QN``                          ``u_core_reset_state_sync.q$_DFF_P_/D``
+mailbox crossings              SS max delay  680.4       ``u_regs.error_q$_SDFFE_PP0P_/QN``                                       ``u_ahb_slave.hresp$_DFF_P_/D``
 mailbox crossings              FF hold       cut         no hold check                                                            82 endpoints
-chain links                    SS setup      642.8       ``g_comparator[0].g_dn.u_comparator.g_value[0].match_q[10]$_DFF_P_/QN``  ``u_dn_unpack.records_q[25]$_SDFF_PN0_/SI``
-chain links                    FF hold       10.7        ``u_up_shadow_buffer.operand_slots_q[441]$_DFF_P_/QN``                   ``u_trace.fifo_q[29]$_DFFE_PP_/SI``
-chain links (shift)            FF hold       10.7        ``u_up_shadow_buffer.operand_slots_q[441]$_DFF_P_/QN``                   ``u_trace.fifo_q[29]$_DFFE_PP_/SI``
-=============================  ============  ==========  =======================================================================  ==================================================
+chain links                    SS setup      588.7       ``g_comparator[5].g_up.u_comparator.g_value[2].match_q[9]$_DFF_P_/QN``   ``u_up_shadow_buffer.port_slots_q[129]$_DFF_P_/SI``
+chain links                    FF hold       10.1        ``g_comparator[6].g_up.u_comparator.g_value[1].match_q[25]$_DFF_P_/QN``  ``g_comparator[6].g_up.u_comparator.g_value[0].match_q[25]$_DFF_P_/SI``
+chain links (shift)            FF hold       10.1        ``u_up_shadow_buffer.entry_valid_q[69]$_SDFFE_PP0P_/QN``                 ``u_up_shadow_buffer.entry_valid_q[71]$_SDFFE_PP0P_/SI``
+=============================  ============  ==========  =======================================================================  =======================================================================

@@ -36,4 +36,5 @@ fifth full run, clean       5eb4f07  sign-off            +20.7     0          +2
 ECO hold floor trial        502d15d  ECO and finish      +20.7     0          +10.7       0         0     9,687          signoff_fifth.rst
 fifth full run, hold floor  502d15d  sign-off            +20.7     0          +10.7       0         0     9,687          signoff_fifth.rst
 closure trial               434e63e  sign-off (failed)   +17.6     0          +10.1       0         0     9,209          signoff_sixth.rst
+sixth full run, clean       b00e2b6  sign-off            +23.4     0          +2.9        0         0     8,981          signoff_sixth.rst
 ==========================  =======  ==================  ========  =========  ==========  ========  ====  =============  ==========================

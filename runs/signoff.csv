@@ -3,16 +3,16 @@ flc,bench_cycles,4821
 flc,bench_flits_per_kcycle,2001
 flc,bench_window_end_ns,4131.6
 flc,bench_window_start_ns,2052.5
-flc,cell_area_um2,9506.52
+flc,cell_area_um2,8980.96
 flc,core_area_um2,38246.9
 flc,die_area_um2,39079.5
 flc,excepted_endpoints,638
 flc,exceptions,16
-flc,hold_slack_ns,0.010062
+flc,hold_slack_ns,0.002875
 flc,max_delays_ns,1
 flc,period_ns,1
-flc,power_mw,97.2043
-flc,setup_slack_ns,0.031437
+flc,power_mw,96.3723
+flc,setup_slack_ns,0.023427
 flc,synth_cells,52276
 flc,timed_endpoints,56540
-flc,wire_length_um,698299
+flc,wire_length_um,694843

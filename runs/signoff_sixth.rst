@@ -162,10 +162,83 @@ on the placed database, with one pin moved by hand, stopped with::
 Clean run
 ---------
 
-``make signoff THREADS=8 SIGNOFF_ARGS=--record`` was started at 13:41 in a
-fresh clone of commit b00e2b6 with an empty ``build/`` and ``HOME``. It had
-not finished when this record was written, so the fixed flow has no
-sign-off result yet.
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` ran in a fresh clone of
+commit b00e2b6 with an empty ``build/`` and ``HOME``, and ended with::
+
+    SIGNOFF PASS flc: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+The project's scripts (clocks and schedule, area and hold buffers, scan
+shift, four-state, worst paths) and the view check ran in the same
+``make signoff``; their results are in the README's targets table.
+
+=============  =========  ========  ==========  ===========  ========  =====  ==========
+stage          time (s)   WNS SS    TNS SS      hold WNS FF  overflow  DRC    cell area
+                          (ps)      (ps)        (ps)                          (um2)
+=============  =========  ========  ==========  ===========  ========  =====  ==========
+clock tree         1,080     +33.4         0.0         +9.8         -      -       9,091
+global route         411      +4.8         0.0         +9.8         0      -       9,146
+route              1,722      -9.9        -9.9         -0.3         -      0       9,146
+ECO round 1        1,804     +21.2         0.0         +9.6         -      0       9,161
+ECO round 2          773     +24.0         0.0        +10.1         -      0       9,161
+finish               214     +11.1         0.0         +8.9         -      0       9,161
+=============  =========  ========  ==========  ===========  ========  =====  ==========
+
+Before and after, from sign-off and the project's scripts:
+
+======================================  ===================  ==================
+figure                                  fifth run (502d15d)  this run (b00e2b6)
+======================================  ===================  ==================
+setup, func at SS                       +31.4 ps             +23.4 ps
+hold at FF, func and shift              +10.7 / +10.1 ps     +9.9 / +2.9 ps
+hold buffers                            9,981, 8.86%         3,082, 3.41%
+hold buffers on chain links             6,724                241
+hold buffers on flit inputs             2,544                2,500
+``sram_early`` members from offset, SS  -5.3 to +7.0 ps      -4.4 to +16.3 ps
+``sram_early`` members from offset, FF  +3.7 to +16.2 ps     -4.4 to +13.7 ps
+head buffers swapped to LVT             2                    2
+core_clk insertion at SS                320.1 ps             321.1 ps
+core_clk skew at SS                     52.7 ps              55.8 ps
+cell area (sign-off)                    9,506 um2            8,981 um2
+wire                                    698,299 um           694,843 um
+======================================  ===================  ==================
+
+The ECO's schedule lines::
+
+    eco: sram_early members centred +10.6 ps from their offsets
+    eco: clkbuf_regs_0_core_clk from BUFx12f_ASAP7_75t_SL to BUFx12f_ASAP7_75t_L
+    eco: sram_early members centred +6.7 ps from their offsets
+    eco: clkbuf_0_core_clock_regs from BUFx12f_ASAP7_75t_SL to BUFx12f_ASAP7_75t_L
+    eco: worst sram_early member 13.5 ps from its offset
+    eco round 1: setup WNS -10.0 ps at SS, hold WNS -0.3 ps at FF, 5 slew or capacitance violations
+    eco: sram_early members centred +6.1 ps from their offsets
+    eco: sram_early members centred +6.1 ps from their offsets
+    eco: worst sram_early member 16.7 ps from its offset
+    eco round 2: setup WNS 24.0 ps at SS, hold WNS 9.6 ps at FF, 0 slew or capacitance violations
+
+Hold buffers of the final database by class (scripts/check_area.tcl)::
+
+    chain link between leaves                   225     21.0 um2   0.23%
+    chain link within one leaf                   16      1.2 um2   0.01%
+    functional, crc_check                        14      1.4 um2   0.02%
+    functional, regs                              4      0.4 um2   0.00%
+    functional, retry_mirror                     13      1.3 um2   0.01%
+    functional, shadow_buffer                   276     27.0 um2   0.30%
+    functional, top                               3      0.3 um2   0.00%
+    functional, trace                             7      0.7 um2   0.01%
+    functional, trigger                          16      1.6 um2   0.02%
+    functional, unpack                            2      0.2 um2   0.00%
+    input port, flit                           2500    250.9 um2   2.79%
+    input port, scan                              6      0.4 um2   0.00%
+
+The ECO's centring ran out of single-load head buffers with the members
+still 6.1 ps late of centre, and its size trim left the up row's slot 0
+macro 16.7 ps late at SS: it steps one way along a list that is not in
+order of delay (BUFx5 came later than BUFx4f there) and stops at the
+first size that does not help. The macro schedule is therefore not fixed
+at its cause, and stays open in the README.
+
+The wire came to 694,843 um, against 698,299 um in the fifth run and
+729,617 um in the trial.
 
 What was not checked
 --------------------

@@ -11,28 +11,23 @@ AHB-Lite slave on a 400 MHz clock.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture is drawn from the final DEF of the clean run of commit 502d15d
+The picture is drawn from the final DEF of the clean run of commit b00e2b6
 by `flow/scripts/layout_image.py`: the dn macro row along the north edge and
 the up row along the south edge, the standard cells in grey with the clock
 nets over them, the pins as marks on each edge by interface, and the
 keep-out in the south-west corner. The macros have no layout in the kit and
 are drawn as their outlines.
 
-**Status: signed off at commit 502d15d; the closure changes since then are
-not yet signed off.** `make signoff THREADS=8 SIGNOFF_ARGS=--record`, run
-without a break in a clean clone of commit 502d15d with an empty `build/`,
-ended in SIGNOFF PASS, with 28 checks passed in both modes at SS, TT and
-FF, and the project's own scripts passed (runs/signoff_fifth.rst). The
-targets table below gives that run's figures. The commits after it change
-the clock tree stage (the south macro row's repeater, the schedule set at
-both corners, the scan chains ordered by clock leaf), the ECO stage (hold
-margin, layer adjustments, the macro buffers centred and sized on the
-routed wires), the timing models and the checks (runs/signoff_sixth.rst).
-A trial of those changes from the fifth run's placement took the hold
-buffers from 8.86% to 3.31% of the cell area and the latest `sram_early`
-member from 16.2 to 11.7 ps of its offset at FF, but its chain order broke
-the netlist's function, which sign-off's equivalence check caught. The
-clean run of the fixed flow, commit b00e2b6, has not finished.
+**Status: signed off, release 1.0 (commit b00e2b6, tag `v1.0`, doc/release.rst).**
+`make signoff THREADS=8 SIGNOFF_ARGS=--record`, run without a break in a
+fresh clone of commit b00e2b6 with an empty
+`build/` and `HOME`, ended in SIGNOFF PASS flc, with every check passed
+in both modes at SS, TT and FF, and the project's own scripts and the view
+check passed. Figures below come from that run (runs/signoff_sixth.rst).
+Against the fifth full run, the hold buffers went from 8.86% to 3.41% of the
+cell area, and the `sram_early` members lie -124.4 to -103.7 ps from the
+mean at SS and -88.2 to -70.1 ps at FF against -83.8 ps. The commits after
+b00e2b6 change only records, documents and pictures.
 
 ## RTL freeze
 
@@ -51,29 +46,30 @@ review or a failing test. None has been made.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS | 0 ps, 5% OCV, 30 ps uncertainty | +31.4 ps (func), +585.1 ps (shift) | signoff `slack`, runs/signoff_fifth.rst |
-| hold | 0 ps, 10 ps uncertainty, SS, TT and FF | func +32.4 / +22.0 / +10.7 ps; shift +20.3 / +18.8 / +10.1 ps | signoff `slack` |
+| setup at SS | 0 ps, 5% OCV, 30 ps uncertainty | +23.4 ps (func), +577.8 ps (shift) | signoff `slack`, runs/signoff_sixth.rst |
+| hold | 0 ps, 10 ps uncertainty, SS, TT and FF | func +28.2 / +17.3 / +9.9 ps; shift +24.5 / +14.9 / +2.9 ps | signoff `slack` |
 | routing | no violation | 0 after detailed route and after each ECO round | signoff `routing`, `drc` |
 | throughput | 2000 flits per 1000 cycles | 2001 (`FIGURE flits_per_kcycle`) | signoff `bench` |
 | flit-to-trigger latency | at most 8 cycles | 6 cycles | bench `workload` |
 | size | about 50,000 instances | 52,276 cells at synthesis, `COMPARATORS` = 8 | signoff `size` |
-| SLVT share | at most 28% of cells | 4.69% | scripts/check_area.tcl |
-| hold buffers | under 10% of cell area | 8.86% | scripts/check_area.tcl |
-| utilization at floorplan | 53% | 52.80% (56.07% in the final layout) | scripts/check_area.tcl |
+| outline | at most 39,080 um2, fixed at RTL freeze | 39,079.5 um2 (173.340 x 225.450 um) | signoff `goals` |
+| SLVT share | at most 28% of cells | 5.30% | scripts/check_area.tcl |
+| hold buffers | under 10% of cell area | 3.41% (3,082 cells) | scripts/check_area.tcl |
+| utilization at floorplan | 53% | 52.80% (54.69% in the final layout) | scripts/check_area.tcl |
 | core width | at least 161 um | 171.288 um | doc/floorplan.rst |
-| clock insertion delay | at most 350 ps | 320.1 ps at SS (late, with OCV), 237.8 ps at FF | scripts/check_clocks.tcl |
-| core_clk skew outside the groups | at most 80 ps | 52.7 ps at SS, 56.5 ps at FF | scripts/check_clocks.tcl |
-| `sram_early` offset | -120 ps within 20 ps | mean -118.7 ps, members -125.3 to -113.0 ps at SS; -73.6 ps, members -80.2 to -67.7 ps at FF (target -83.9 ps) | scripts/check_clocks.tcl |
-| `decode_early` offset | -50 ps within 20 ps | -49.5 ps (-57.4 to -41.8) at SS, -36.7 ps at FF (target -35.0 ps) | scripts/check_clocks.tcl |
-| port registers | within 50 ps of the mean | 32.0 ps at SS, 28.4 ps at FF (core_clk) | signoff `clocks` |
-| clock-pin slew | 60 ps at TT | 50.3 ps | signoff `clocks` |
-| slew | 320 ps | 0 pins over, worst 277 ps at SS | signoff `electrical` |
+| clock insertion delay | at most 350 ps | 321.1 ps at SS (late, with OCV), 238.6 ps at FF | scripts/check_clocks.tcl |
+| core_clk skew outside the groups | at most 80 ps | 55.8 ps at SS, 58.4 ps at FF | scripts/check_clocks.tcl |
+| `sram_early` offset | -120 ps within 20 ps | mean -117.2 ps, members -124.4 to -103.7 ps at SS; -80.3 ps, members -88.2 to -70.1 ps at FF (target -83.8 ps) | scripts/check_clocks.tcl |
+| `decode_early` offset | -50 ps within 20 ps | -45.2 ps (-49.5 to -40.9) at SS, -33.7 ps at FF (target -34.9 ps) | scripts/check_clocks.tcl |
+| port registers | within 50 ps of the mean | 33.9 ps at SS, 29.3 ps at FF (core_clk) | signoff `clocks` |
+| clock-pin slew | 60 ps at TT | 50.7 ps | signoff `clocks` |
+| slew | 320 ps | 0 pins over, worst 284 ps at SS | signoff `electrical` |
 | scan shift | every chain flushes | 16 chains, 10,659 flops | scripts/scan_shift.sh |
 | four-state reset | no unknown control output | pass | scripts/four_state.sh |
 | coverage | 90% of lines and branches | 99.0% lines, 98.2% branches | signoff `coverage` |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff `mutants` |
-| static IR drop | at most 2% per rail | 1.37% on VDD, 1.41% on VSS at 97.2 mW | signoff `ir`, doc/power_grid.rst |
-| power | (no limit) | 97.2 mW at SS on the workload, macros at 35 mW as stated | signoff `power` |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; both survivors proved equivalent | signoff `mutants`, `make mutant_proofs` |
+| static IR drop | at most 2% per rail | 1.36% on VDD, 1.37% on VSS at 96.4 mW | signoff `ir`, doc/power_grid.rst |
+| power | (no limit) | 96.4 mW at SS on the workload, macros at 35 mW as stated | signoff `power` |
 
 ## What is closed and what is open
 
@@ -82,24 +78,34 @@ table; the RTL, frozen; the reference model, generated cases and Murphi
 models; the testbench with 99.0% line and 98.2% branch coverage; the
 constraints of both modes; every flow stage from synthesis to GDS, with the
 hand-off views (GDS, abstract LEF, Liberty, netlist, SPEF and the SDC of
-both modes) from `make views`; and sign-off of commit 502d15d, with every
+both modes) from `make views`; and sign-off of commit b00e2b6, with every
 check of `signoff run signoff/flc.toml` passed in both modes and the
 project's own scripts passed. signoff/pending has no row.
 
 Open:
 
-- The clean run of the closure changes (commit b00e2b6) has not finished,
-  so no sign-off covers them yet.
-- The flit inputs keep 2,517 of the trial's 3,018 hold buffers. Their
-  minimum input delay is 0 ps from the mean register arrival, and the flit
-  port registers are the tree's latest clock pins, up to 28 ps after the
-  mean at FF.
-- The latest `sram_early` member in the trial, the dn CRC and sequence
-  macro, is 11.7 ps late of its scaled offset at FF, against about 10 ps
-  aimed at and 20 allowed.
+- The flit inputs keep 2,500 of the 3,082 hold buffers. Their minimum
+  input delay is 0 ps from the mean register arrival, and the flit port
+  registers are among the tree's latest clock pins, so each needs 30 to
+  40 ps of delay at FF. Moving their leaves earlier was not tried.
+- The macro clock schedule is not fixed at its cause. The `sram_early`
+  members lie -4.4 to +16.3 ps from their offset at SS and -4.4 to
+  +13.7 ps at FF, against about 10 ps aimed at and 20 allowed. The fifth run
+  had -5.3 to +7.0 ps and +3.7 to +16.2 ps, so FF improved and SS did not,
+  and the worst member is as far off as before. The latest at SS is the up
+  row's slot 0 macro, behind the new repeater, and at FF the dn CRC and
+  sequence macro, whose path is mostly wire.
+  The ECO centres the members by swapping the register tree's head
+  buffers to LVT, and both of its single-load head buffers were swapped
+  with the members still off centre. Its size trim stops at the first
+  size that does not help, and the buffer list is not in order of delay
+  (on the up row's slot 0 macro BUFx5 came later than BUFx4f), so it left
+  members that a wider search could have moved.
+- Hold in shift at FF is +2.9 ps, which flat timing at the chip can use
+  up. The ECO's 5 ps hold floor is judged in functional mode only.
 - The timing models carry no OCV derates, so through them the block looks
-  up to 47 ps better on setup and 25 ps better on hold than in its own
-  sign-off (doc/integration.rst).
+  better on setup and hold than in its own sign-off (doc/integration.rst).
+- No second clean run of commit b00e2b6 was made to show its offsets again.
 
 The two mutants that survive the bench (29 of 30 and 19 of 20 caught,
 against 26 and 14 required) are proved equivalent to the design at the
