@@ -240,6 +240,35 @@ at its cause, and stays open in the README.
 The wire came to 694,843 um, against 698,299 um in the fifth run and
 729,617 um in the trial.
 
+Worst paths of the final database by class (scripts/worst_paths.tcl),
+setup at SS and hold at FF, in functional mode and for the chain links also
+in shift:
+
+=============================  ============  ==========  =======================================================================  =======================================================================
+class                          check         slack (ps)  startpoint                                                               endpoint
+=============================  ============  ==========  =======================================================================  =======================================================================
+flit ports to port registers   SS setup      214.9       ``up_flit[421]``                                                         ``u_up_ingress.flit_q[421]$_DFF_P_/D``
+flit ports to port registers   FF hold       12.1        ``up_flit[47]``                                                          ``u_up_ingress.flit_q[47]$_DFF_P_/D``
+CRC registers to retry mirror  SS setup      217.8       ``u_up_crc_check.decode_early_request_q[1]$_DFFE_PP_/QN``                ``u_retry_mirror.requested_q[0]$_SDFFE_PP0P_/D``
+CRC registers to retry mirror  FF hold       11.4        ``u_up_crc_check.decode_early_subtype_q[0]$_DFFE_PP_/QN``                ``u_retry_mirror.up_retry_error_q$_SDFF_PP0_/D``
+SRAM read to compare capture   SS setup      172.7       ``u_up_shadow_buffer.u_slot0.u_macro/rd_out[16]``                        ``u_up_shadow_buffer.mismatch_q$_SDFF_PP0_/D``
+SRAM read to compare capture   FF hold       174.7       ``u_dn_shadow_buffer.u_slot1.u_macro/rd_out[75]``                        ``u_dn_shadow_buffer.mismatch_q$_SDFF_PP0_/D``
+write buses to macros          SS setup      353.8       ``u_up_shadow_buffer.port_slots_q[404]$_DFF_P_/QN``                      ``u_up_shadow_buffer.u_slot3.u_macro/wd_in[20]``
+write buses to macros          FF hold       47.4        ``u_dn_shadow_buffer.port_slots_q[31]$_DFF_P_/QN``                       ``u_dn_shadow_buffer.u_slot0.u_macro/wd_in[31]``
+trace and trigger outputs      SS setup      220.7       ``u_trigger.trig_out_q[0]$_SDFF_PP0_/QN``                                ``trig_out[0]``
+trace and trigger outputs      FF hold       37.3        ``u_trace.trace_data[155]$_DFFE_PP_/QN``                                 ``trace_data[155]``
+trace_ready input              SS setup      23.4        ``trace_ready``                                                          ``u_trace.trace_data[37]$_DFFE_PP_/D``
+trace_ready input              FF hold       9.9         ``trace_ready``                                                          ``u_trace.trace_tag[0]$_DFFE_PP_/D``
+AHB-Lite                       SS setup      1014.7      ``hsize[1]``                                                             ``u_ahb_slave.hresp$_DFF_P_/D``
+AHB-Lite                       FF hold       10.4        ``u_core_reset_state_sync.stage1_q$_DFF_P_/QN``                          ``u_core_reset_state_sync.q$_DFF_P_/D``
+mailbox crossings              SS max delay  680.4       ``u_regs.error_q$_SDFFE_PP0P_/QN``                                       ``u_ahb_slave.hresp$_DFF_P_/D``
+mailbox crossings              FF hold       cut         no hold check                                                            82 endpoints
+chain links                    SS setup      588.7       ``g_comparator[5].g_up.u_comparator.g_value[2].match_q[9]$_DFF_P_/QN``   ``u_up_shadow_buffer.port_slots_q[129]$_DFF_P_/SI``
+chain links                    FF hold       10.1        ``g_comparator[6].g_up.u_comparator.g_value[1].match_q[25]$_DFF_P_/QN``  ``g_comparator[6].g_up.u_comparator.g_value[0].match_q[25]$_DFF_P_/SI``
+chain links (shift)            FF hold       10.1        ``u_up_shadow_buffer.entry_valid_q[69]$_SDFFE_PP0P_/QN``                 ``u_up_shadow_buffer.entry_valid_q[71]$_SDFFE_PP0P_/SI``
+=============================  ============  ==========  =======================================================================  =======================================================================
+
+
 What was not checked
 --------------------
 
