@@ -76,77 +76,130 @@ Register map
 All registers are 32 bits in the core_clk domain. Configuration registers reset
 to 0 except where the table says otherwise.
 
-=============  ===================  ====  ========================================
-address        name                 type  content
-=============  ===================  ====  ========================================
-0x000          ``ID``               RO    0x464C4301
-0x004          ``CTRL``             RW    [0] trace enable
-0x008          ``STATUS``           RO    [7:0] dn link state, [15:8] up link
-                                          state, [16] dn aligned, [17] up aligned,
-                                          [18] dn replay, [19] up replay, [20] dn
-                                          pending, [21] up pending
-0x00C          ``PARAM``            RO    [7:0] ``COMPARATORS``
-0x010          ``SEQ_DN``           RO    [7:0] seq, [16:8] unacked, [24:17]
-                                          pointer
-0x014          ``SEQ_UP``           RO    as ``SEQ_DN`` for up
-0x020          ``FLITS_DN``         RC    cache/mem flits seen on dn
-0x024          ``FLITS_UP``         RC    cache/mem flits seen on up
-0x028          ``CRC_ERR_DN``       RC    dn CRC errors
-0x02C          ``CRC_ERR_UP``       RC    up CRC errors
-0x030          ``MISMATCH_DN``      RC    dn replay mismatches
-0x034          ``MISMATCH_UP``      RC    up replay mismatches
-0x038          ``RETRY_ERR_DN``     RC    dn retry errors
-0x03C          ``RETRY_ERR_UP``     RC    up retry errors
-0x040          ``REPLAY_DN``        RC    dn replays started
-0x044          ``REPLAY_UP``        RC    up replays started
-0x048          ``ID_ERR_DN``        RC    dn flits with an invalid protocol ID
-0x04C          ``ID_ERR_UP``        RC    up flits with an invalid protocol ID
-0x050          ``TRACE_DROP``       RC    records dropped by the trace unit
-0x080 + 4i     ``TRIG_MASK[i]``     RW    event mask of trigger pin i (i = 0..3)
-0x100 + 64c    ``CMP[c].MATCH[j]``  RW    match bits [32j+31:32j] (j = 0..3)
-0x110 + 64c    ``CMP[c].MASK[j]``   RW    mask bits [32j+31:32j] (j = 0..3)
-0x120 + 64c    ``CMP[c].CTRL``      RW    [3:0] engine enable, [4] trace,
-                                          [15:8] protocol slot formats 0 to 7,
-                                          [16] control flits
-=============  ===================  ====  ========================================
+=============  ===================  =====  ========================================
+address        name                 type   content
+=============  ===================  =====  ========================================
+0x000          ``ID``               RO     0x464C4302 (release 1.0: 0x464C4301)
+0x004          ``CTRL``             RW     [0] trace enable
+0x008          ``STATUS``           RO     [7:0] dn link state, [15:8] up link
+                                           state, [16] dn aligned, [17] up aligned,
+                                           [18] dn replay, [19] up replay, [20] dn
+                                           pending, [21] up pending
+0x00C          ``PARAM``            RO     [7:0] ``COMPARATORS``
+0x010          ``SEQ_DN``           RO     [7:0] seq, [16:8] unacked, [24:17]
+                                           pointer
+0x014          ``SEQ_UP``           RO     as ``SEQ_DN`` for up
+0x020          ``FLITS_DN``         RC/WC  cache/mem flits seen on dn
+0x024          ``FLITS_UP``         RC/WC  cache/mem flits seen on up
+0x028          ``CRC_ERR_DN``       RC/WC  dn CRC errors
+0x02C          ``CRC_ERR_UP``       RC/WC  up CRC errors
+0x030          ``MISMATCH_DN``      RC/WC  dn replay mismatches
+0x034          ``MISMATCH_UP``      RC/WC  up replay mismatches
+0x038          ``RETRY_ERR_DN``     RC/WC  dn retry errors
+0x03C          ``RETRY_ERR_UP``     RC/WC  up retry errors
+0x040          ``REPLAY_DN``        RC/WC  dn replays started
+0x044          ``REPLAY_UP``        RC/WC  up replays started
+0x048          ``ID_ERR_DN``        RC/WC  dn flits with an invalid protocol ID
+0x04C          ``ID_ERR_UP``        RC/WC  up flits with an invalid protocol ID
+0x050          ``TRACE_DROP``       RC/WC  records dropped by the trace unit
+0x080 + 4i     ``TRIG_MASK[i]``     RW     event mask of trigger pin i (i = 0..3)
+0x100 + 64c    ``CMP[c].MATCH[j]``  RW     match bits [32j+31:32j] (j = 0..3)
+0x110 + 64c    ``CMP[c].MASK[j]``   RW     mask bits [32j+31:32j] (j = 0..3)
+0x120 + 64c    ``CMP[c].CTRL``      RW     [3:0] engine enable, [4] trace,
+                                           [15:8] protocol slot formats 0 to 7,
+                                           [16] control flits
+=============  ===================  =====  ========================================
 
-RO registers ignore writes. RC counters count up, wrap at 2^32, and are cleared
-by any write. The comparator registers exist for c below ``COMPARATORS``;
+RO registers ignore writes. RC/WC is read to clear and write to clear. A read
+returns the counter's value and clears the counter at the core_clk edge that
+samples it, and the counter restarts at that cycle's count of its event, so no
+event is lost between two reads. Any write clears the counter to 0, whatever
+the data. The counters count up and wrap at 2^32 (Gorinchem-FLC specification,
+section Counters). A register-model generator must be given both actions (in
+IP-XACT, ``readAction`` clear and ``modifiedWriteValue`` clear). In release 1.0
+the table called these counters RC, but only a write cleared them, and a read
+left them unchanged. The comparator registers exist for c below ``COMPARATORS``;
 other addresses in 0x100 to 0x6FF give ERROR. Unused bits read 0 and ignore
 writes.
 
 Requests that meet
 ------------------
 
-================================================  =======================================
-case                                              outcome
-================================================  =======================================
-control flits in both directions in one cycle     both are decoded in that cycle; a
-                                                  RETRY.Req in each arms both directions
-RETRY.Req on up and RETRY.Ack on dn in one        the Ack does not see the new request:
-cycle                                             with no earlier request pending it
-                                                  raises a dn retry error, otherwise it
-                                                  starts the earlier one and the new one
-                                                  stays pending
-RETRY.Req during a running replay                 stored as pending; the replay goes on
-                                                  unchanged until the next RETRY.Ack
-                                                  of that direction
-two RETRY.Req before a RETRY.Ack                  the later one in the window wins
-Ak of a flit and a new flit of the acknowledged   the new flit is counted first, then
-direction in one cycle                            the acknowledgment
-counter increment and a clearing write in one     the write wins, the counter reads 0
-cycle
-AHB access and a core reset                       ERROR if the hclk side sees the reset
-                                                  before the access completes; a write
-                                                  taken by the core before its reset is
-                                                  lost with the reset
-AHB access and an hclk reset                      applied whole or not at all; the
-                                                  response is lost
-new trace word while the FIFO is full             dropped whole, its records counted
-new trace word while a word leaves the full FIFO  written
-``trace_ready`` high while ``trace_valid`` low    no effect
-link initialization during a replay               the replay and any pending request
-                                                  are cleared with the rest
-a flit in a cycle that shows link initialization  the initialization wins: the flit is not
-on its direction                                  stored, compared or counted by the mirror
-================================================  =======================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - control flits in both directions in one cycle
+     - Both are decoded in that cycle. A RETRY.Req in each arms both
+       directions.
+   * - RETRY.Req on up and RETRY.Ack on dn in one cycle
+     - The Ack does not see the new request. With no earlier request pending
+       it raises a dn retry error, and otherwise it starts the earlier one
+       while the new one stays pending.
+   * - RETRY.Req during a running replay
+     - It is stored as pending, and the replay goes on unchanged until the
+       next RETRY.Ack of that direction.
+   * - two RETRY.Req before a RETRY.Ack
+     - The later one in the window wins.
+   * - Ak of a flit and a new flit of the acknowledged direction in one cycle
+     - The new flit is counted first, then the acknowledgment.
+   * - counter read and an event of that counter in one cycle
+     - The read returns the count before that cycle, and the counter restarts
+       at that cycle's count, so the event is in the next read. In release
+       1.0 the read returned the same value and the counter added the event.
+   * - counter event and a clearing write in one cycle
+     - The write wins. The counter is 0 after that edge and the event is not
+       counted, as in release 1.0.
+   * - counter read and a write to the same counter
+     - They never reach the core in the same cycle, because only one transfer
+       is in flight, and they act in bus order. A read and then a write
+       return the count up to the read, and the write drops every event
+       counted between the two, as in release 1.0. A write and then a read
+       return the events counted from the cycle after the write. In release
+       1.0 that read left them in the counter.
+   * - counter read at 0xFFFFFFFF
+     - Returns 0xFFFFFFFF, and the counter restarts at that cycle's count. It
+       never wraps to an unreported 0. In release 1.0 the counter kept
+       0xFFFFFFFF and wrapped to 0 at its next event.
+   * - core reset and the counters
+     - Every counter is cleared and counts nothing until the reset ends, as in
+       release 1.0.
+   * - hclk reset and the counters
+     - The counters keep counting and keep their values, as in release 1.0.
+   * - AHB access and a core reset
+     - ERROR if the hclk side sees the reset before the access completes. A
+       write taken by the core before its reset is lost with the reset.
+   * - AHB access and an hclk reset
+     - The access is applied whole or not at all, and the response is lost.
+   * - counter read cut off by a core reset
+     - ERROR, and the core reset has cleared every counter, as in release 1.0.
+   * - counter read cut off by an hclk reset
+     - The response is lost. If the core took the read before it saw the
+       mailbox request fall, the counter restarted at the sample and that
+       count is lost. Otherwise the counter is unchanged. In release 1.0 the
+       counter was unchanged in both cases.
+   * - counter read in the first hclk cycle after ``core_rst_n`` rises
+     - ERROR, because the hclk side still sees the core reset, and nothing is
+       cleared. A read about 4 hclk cycles later is served, returns the
+       events counted since the reset ended and clears the counter. In
+       release 1.0 the served read left the counter unchanged.
+   * - counter read in the first hclk cycle after ``hresetn`` rises
+     - ERROR without reaching the core, because the hclk side takes no
+       transfer before the fourth hclk edge after ``hresetn`` rises, and
+       nothing is cleared. The first read taken after that returns every
+       event since the core's last counter read, including those counted
+       during the hclk reset, and clears the counter. In release 1.0 that
+       read left the counter unchanged.
+   * - new trace word while the FIFO is full
+     - The word is dropped whole, and its records are counted.
+   * - new trace word while a word leaves the full FIFO
+     - The word is written.
+   * - ``trace_ready`` high while ``trace_valid`` low
+     - No effect.
+   * - link initialization during a replay
+     - The replay and any pending request are cleared with the rest.
+   * - a flit in a cycle that shows link initialization on its direction
+     - The initialization wins. The flit is not stored, compared or counted
+       by the mirror.

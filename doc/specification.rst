@@ -12,8 +12,8 @@ counters are reached over an AHB-Lite slave on hclk. The block never
 back-pressures the link.
 
 The level is named ``flc`` and its top module ``flc_top``. It is one flat ASAP7
-block at 1.0 GHz. The ports and registers are given in the interface
-specification (doc/interface.rst), which is the reference for verification.
+block at 1.0 GHz. The ports and registers are given in the Gorinchem-FLC
+interface, which is the reference for verification.
 
 Directions
 ----------
@@ -252,8 +252,8 @@ over them report mismatches. The tap cannot avoid this, because the receiver
 itself cannot tell the type of a corrupted flit and the link layer's recovery
 is invisible on the wire. Case ``bad_control_crc`` shows the sequence.
 
-The message model (doc/models.rst) shows the other effects of a corrupted flit
-that the tap cannot avoid. A RETRY.Ack with a bad CRC is taken as a new
+The message model (Retry mirror models) shows the other effects of a corrupted
+flit that the tap cannot avoid. A RETRY.Ack with a bad CRC is taken as a new
 protocol flit, so the replay that follows is taken as new flits and the tap
 runs more than one ahead until the next retry realigns it. An Ak carried by a
 flit that the tap takes as replayed while the link sends it as new is lost,
@@ -333,6 +333,52 @@ cycle in which it is high: at each edge where ``trace_valid`` is low or
 becomes empty if the FIFO is empty. A word enters the output register at the
 earliest one edge after it was written to the FIFO.
 
+Counters
+--------
+
+Thirteen 32-bit counters in the core_clk domain count the checker's errors,
+flits and dropped records (Gorinchem-FLC interface, section Register map). In
+every cycle each counter adds that cycle's count of its event, which is 0 or 1
+except for ``TRACE_DROP``, which adds up to 8.
+
+A read clears the counter that it reads. The core takes a read at the core_clk
+edge that ends the mailbox's access pulse. At that edge the counter's value is
+sampled for the response, and the counter is loaded with that cycle's count
+instead of adding it. No event is lost or counted twice between two reads,
+and the sum of the values that you read equals the number of events, modulo
+2^32 between two reads. At one event per cycle a counter wraps after 4.29 s,
+so you must read it more often than that to keep exact totals.
+
+A write also clears the counter. The data written is ignored, the counter is 0
+after the edge that takes the write, and the count of that cycle is dropped. A
+read and a write never reach the core in the same cycle, because only one
+transfer is in flight. Do not clear a counter with a write after reading it,
+because every event counted between the read and the write is lost.
+
+A read that ends in an ERROR response clears nothing. For a counter address,
+ERROR is given only to an illegal transfer and to a transfer offered while the
+hclk side is still in reset, neither of which reaches the core, and to a
+transfer while the core is in reset, which clears every counter anyway.
+
+A counter read that is cut off by a reset behaves as follows:
+
+- Core reset: the read ends in ERROR, and the reset has cleared every counter.
+- hclk reset: the response is lost. If the core took the read before it saw the
+  mailbox request fall, the counter restarted at the sample and the count that
+  was sampled is lost with the response. Otherwise the read never reached the
+  core and the counter is unchanged. If you need exact totals, do not reset the
+  AHB side in the middle of a counter read.
+
+Note that a debugger's memory view or a register dump that covers 0x020 to
+0x050 reads the counters and so clears them. The counts that it shows are
+missing from the firmware's next reads, so keep such views off the counter
+addresses while the firmware collects counts.
+
+In release 1.0 a read left the counter unchanged and only a write cleared it.
+Firmware read a counter and then cleared it with a write, and lost the events
+counted between the two. ``ID`` reads a different value in each release, so
+firmware can tell which rule applies.
+
 Clocks, resets and crossings
 ----------------------------
 
@@ -373,7 +419,8 @@ later is served). An access is never taken and dropped.
 
 An hclk reset alone clears the AHB slave and the hclk side of the mailbox. The
 core keeps checking and keeps its configuration and counters. An access in
-flight is applied whole or not at all, and its response is lost. While
+flight is applied whole or not at all, and its response is lost. A counter
+read applied this way has still cleared its counter (section Counters). While
 ``hresetn`` is low and no transfer is offered, ``hreadyout`` is high and
 ``hresp`` is OKAY, as the AHB-Lite protocol requires of a slave in reset. The
 hclk side stays in reset until the fourth hclk edge after ``hresetn`` rises, and
@@ -413,16 +460,16 @@ closes.
 
 Crossings:
 
-=====================================  ==============================================
-crossing                               scheme
-=====================================  ==============================================
-mailbox request, hclk to core_clk      four-phase level handshake, two-stage
-and acknowledge back                   synchronizer each way
-mailbox address, write data, write     held by the hclk side while its request or the
-flag, hclk to core_clk                 synchronized acknowledge is high, read by the
-                                       core only after the synchronized request
-read data and error flag, core_clk to  held by the core while its acknowledge is
-hclk                                   high, read after the synchronized acknowledge
-core reset state, core_clk to hclk     two-stage synchronizer
-``core_rst_n``, ``hresetn``            reset synchronizers
-=====================================  ==============================================
+============================================================  ==============================================
+crossing                                                      scheme
+============================================================  ==============================================
+mailbox request, hclk to core_clk, and acknowledge back       four-phase level handshake, two-stage
+                                                              synchronizer each way
+mailbox address, write data and write flag, hclk to core_clk  held by the hclk side while its request or the
+                                                              synchronized acknowledge is high, read by the
+                                                              core only after the synchronized request
+read data and error flag, core_clk to hclk                    held by the core while its acknowledge is
+                                                              high, read after the synchronized acknowledge
+core reset state, core_clk to hclk                            two-stage synchronizer
+``core_rst_n``, ``hresetn``                                   reset synchronizers
+============================================================  ==============================================
