@@ -237,6 +237,6 @@ F28  In release 1.0 firmware reads a counter     serious   Release 1.1: a read c
      generator takes as read to clear, so its                                                          ``gatesim`` on the ECO netlist
      model mispredicted all 13. A read of
      ``FLITS_DN`` and its clearing write in
-     traffic lose the flits of @@WINDOW@@
+     traffic lose the flits of 21
      core_clk cycles on the bench.
 ===  ==========================================  ========  ==========================================  =====================================
