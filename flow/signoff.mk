@@ -43,13 +43,22 @@ power_sources: $(FLC_BUILD)/4_pdn.odb
 $(FLC_BUILD)/flc.sources.toml: $(FLC_BUILD)/4_pdn.odb scripts/power_sources.tcl
 	scripts/power_sources.tcl $< $@
 
-# Full sign-off: the layout to GDS, the views, the signoff command in both
-# modes at every corner, and the project's own scripts. Both parts run, and
-# the target fails if either fails. SIGNOFF_ARGS=--record renews
+# Full sign-off of both releases: 1.0 to GDS, its views, the signoff
+# command in both modes at every corner and the project's own scripts, then
+# the same for the 1.1 ECO on that database. The ECO's stages run beside the
+# 1.0 sign-off, since they need only its final database. Every part runs,
+# and the target fails if any fails. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv.
 SIGNOFF_OUT ?= $(BUILD)/signoff/flc
-.PHONY: signoff
-signoff: $(FLC_BUILD)/final.gds $(FLC_BUILD)/final.png $(FLC_BUILD)/flc.sources.toml
+.PHONY: signoff signoff_flc
+signoff:
+	$(MAKE) --no-print-directory $(FLC_BUILD)/final.gds $(FLC_BUILD)/final.png $(FLC_BUILD)/flc.sources.toml
+	@status=0; \
+	$(MAKE) --no-print-directory -j 2 signoff_flc eco_finish eco_synth || status=1; \
+	$(MAKE) --no-print-directory signoff_eco || status=1; \
+	exit $$status
+
+signoff_flc: $(FLC_BUILD)/final.gds $(FLC_BUILD)/final.png $(FLC_BUILD)/flc.sources.toml
 	$(MAKE) --no-print-directory views
 	@status=0; \
 	signoff run signoff/flc.toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(FLC_BUILD)/logs/signoff.log; \

@@ -1,0 +1,51 @@
+# Gorinchem-FLC release 1.1 sign-off
+
+# The 1.0 limits, feed points and settings, unchanged
+include = ["signoff/flc.limits.toml", "signoff/flc.sources.toml", "signoff/flc.common.toml"]
+name = "flc_eco"
+design = "eco/design.json"
+
+# About 50,000 cells and ten macros, flat
+patience = 3
+
+# The patched RTL's synthesis, so that equiv and rtl prove the ECO against
+# release 1.1
+[files]
+synth = "build/flc_eco/1_synth.v"
+odb = "build/flc_eco/final.odb"
+gds = "build/flc_eco/final.gds"
+
+# Against the 1.0 final database
+# Only the counters and the two ID bits that the release changes may have
+# new logic. Every other register's logic is the 1.0 netlist's, up to the
+# repair's buffers.
+[frozen]
+start = "build/flc/final.odb"
+keep = ["placement", "clock_tree", "pins", "pin_order", "outline", "logic"]
+except = ["u_regs.g_counter*", "u_regs.local_data_q[0]", "u_regs.local_data_q[1]"]
+reason = "release 1.1 is an ECO on the signed-off 1.0 layout: its cells, clock tree, pins and outline stay, and only the counters and ID change"
+
+# Size of the ECO
+# The patch adds 470 cells: 13 counters of 32 bits and two ID bits, one
+# gate at each changed register, and 52 for the read decode. Repair may add
+# two slew buffers on each of the 13 read-select nets and three hold
+# buffers at each of 8 shift endpoints under the margin.
+[[goal]]
+figure = "cells_added"
+max = 520
+
+# The patch rewires 917 nets (the 470 new ones, the 418 D nets that lost
+# their register and the 29 register outputs that gained a load), and
+# repair at most two more for each of its 50 cells. The router may move
+# about a tenth as many neighbours.
+[[goal]]
+figure = "nets_rerouted"
+max = 1120
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
