@@ -80,7 +80,10 @@ $(ECO_BUILD)/13_shift.odb: $(ECO_BUILD)/12_func.odb
 
 # Fill, supply check, DEF and GDS with the 1.0 finishing stage
 # finish.tcl reads 10_eco.odb and its violation count from FLC_BUILD.
-$(ECO_BUILD)/final.odb: $(ECO_BUILD)/13_shift.odb
+$(ECO_BUILD)/finish.stamp: $(ECO_BUILD)/13_shift.odb FORCE
+	$(call content_stamp,$< flow/scripts/finish.tcl flow/scripts/report_shift.tcl $(ECO_STAGE_SCRIPTS),THREADS=$(THREADS) $(FLC_FILL_CELLS) $(FLC_GDS_FILES))
+
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/finish.stamp
 	cp $(ECO_BUILD)/13_shift.odb $(ECO_BUILD)/10_eco.odb
 	cp $(ECO_BUILD)/13_shift_drc_count.txt $(ECO_BUILD)/10_eco_drc_count.txt
 	@start=$$(date +%s); \
