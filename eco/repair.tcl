@@ -76,7 +76,31 @@ if {$mode eq "func"} {
 foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
 }
+
+# Keep hold buffers off the nets that functional setup needs
+# This session cannot see functional setup. In the first full ECO a shift
+# hold buffer on trace_ready, the port that ends a trace_tag hold path in
+# shift, left the trace_data registers 7.8 ps short of setup in functional
+# mode. The functional round lists every net with less than 100 ps of setup
+# slack at SS, which a delay cell at SS could use up.
+set held {}
+if {$mode eq "shift"} {
+    set names [open $::env(FLC_ECO_BUILD)/12_func_setup.txt]
+    foreach name [split [string trim [read $names]] "\n"] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "net $name of the setup list is not in the database"
+        }
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+    close $names
+    puts "repair shift: [llength $held] nets with little functional setup slack held"
+}
 repair_timing -hold -hold_margin $::env(FLC_HOLD_MARGIN)
+foreach net $held {
+    $net setDoNotTouch 0
+}
 
 # Stop if repair changed a cell of the start database
 foreach inst [$block getInsts] {
@@ -146,6 +170,21 @@ foreach net [$block getNets] {
     if {[$block findInst $name] ne "NULL"} {
         $net rename ${name}_net
     }
+}
+
+# List the nets with little setup slack for the shift round
+if {$mode eq "func"} {
+    set names [open ${result}_setup.txt w]
+    foreach net [get_nets *] {
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set slack [get_property $pin slack_max]
+            if {$slack ne "INF" && $slack < 100.0} {
+                puts $names [[sta::sta_to_db_net $net] getName]
+                break
+            }
+        }
+    }
+    close $names
 }
 
 # Save before extraction, which drops the router's patches
