@@ -3,7 +3,7 @@
 ECO_BUILD := $(abspath $(BUILD))/flc_eco
 ECO_SOURCES := $(abspath $(BUILD))/eco
 ECO_ORFS := $(abspath $(BUILD))/eco_orfs
-ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch eco/cases.patch
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch eco/cases.patch eco/four_state.patch
 ECO_STAGE_SCRIPTS := $(REPORT_SCRIPTS) flow/scripts/routing.tcl $(FLC_FUNC_SDC) $(FLC_SHIFT_SDC)
 export FLC_SCRIPTS := $(PROJECT_HOME)/flow/scripts
 export FLC_ECO_BUILD := $(ECO_BUILD)
@@ -125,15 +125,17 @@ eco_counter_proof: $(ECO_SOURCES)/sources.done
 	@grep -E "summary: (engine_0.*returned|  failed assertion|  reached cover)|DONE" $(ECO_FORMAL)/sby.log
 
 # Views and the project's own checks on the ECO's database
-# The ECO keeps the 1.0 scan database, which the area check reads. The
-# clock figures must match those of 1.0 within 1 ps.
+# The ECO keeps the 1.0 scan database, which the area check reads, and the
+# four-state bench is the patched copy's. The clock figures must match
+# those of 1.0 within 1 ps.
 eco_views: $(ECO_BUILD)/final.gds
 	$(MAKE) --no-print-directory views FLC_BUILD=$(ECO_BUILD)
 
 eco_scripts: $(ECO_BUILD)/final.gds $(ECO_BUILD)/1_synth.v
 	ln -sf $(FLC_BUILD)/3_scan.odb $(ECO_BUILD)/3_scan.odb
 	@status=0; \
-	$(MAKE) --no-print-directory signoff_scripts FLC_BUILD=$(ECO_BUILD) || status=1; \
+	$(MAKE) --no-print-directory signoff_scripts FLC_BUILD=$(ECO_BUILD) \
+	    FOUR_STATE_BENCH=$(ECO_SOURCES)/tb/four_state/four_state_tb.v || status=1; \
 	echo "=== counter_proof"; \
 	if $(MAKE) --no-print-directory eco_counter_proof; then echo "=== counter_proof: pass"; else echo "=== counter_proof: FAIL"; status=1; fi; \
 	echo "=== compare_clocks"; \

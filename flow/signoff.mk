@@ -15,12 +15,13 @@ define signoff_script
 endef
 
 # Checks that the signoff command does not make, on the final database
+FOUR_STATE_BENCH ?= tb/four_state/four_state_tb.v
 signoff_scripts:
 	@rm -f $(CHECKS)/failed
 	$(call signoff_script,check_clocks,scripts/check_clocks.tcl $(FINAL_ODB) $(CHECKS)/clocks.rpt)
 	$(call signoff_script,check_area,scripts/check_area.tcl $(FINAL_ODB) $(FLC_BUILD)/3_scan.odb)
 	$(call signoff_script,scan_shift,scripts/scan_shift.sh $(FINAL_ODB) $(CHECKS)/scan_shift)
-	$(call signoff_script,four_state,scripts/four_state.sh $(FLC_BUILD)/1_synth.v $(CHECKS)/four_state)
+	$(call signoff_script,four_state,scripts/four_state.sh $(FLC_BUILD)/1_synth.v $(CHECKS)/four_state $(FOUR_STATE_BENCH))
 	$(call signoff_script,worst_paths,scripts/worst_paths.tcl $(FINAL_ODB) $(CHECKS)/worst_paths.rst)
 	@if [ -f $(CHECKS)/failed ]; then echo "signoff scripts FAILED: $$(tr '\n' ' ' < $(CHECKS)/failed)"; exit 1; fi
 	@echo "signoff scripts passed"

@@ -6,10 +6,11 @@ cd "$(dirname "$0")/.."
 
 netlist="${1:-}"
 if [ -z "${netlist}" ]; then
-  echo "usage: scripts/four_state.sh NETLIST [WORK_DIRECTORY]"
+  echo "usage: scripts/four_state.sh NETLIST [WORK_DIRECTORY [BENCH]]"
   exit 2
 fi
 work="${2:-$(dirname "${netlist}")/checks/four_state}"
+bench="${3:-tb/four_state/four_state_tb.v}"
 rm -rf "${work}"
 mkdir -p "${work}"
 
@@ -21,7 +22,7 @@ simulation_netlist "${netlist}" "${work}/flc_top_kit.v" "${work}/flops.sdf"
 # Build the bench
 echo "compiling with Icarus Verilog"
 iverilog -g2012 -gspecify -o "${work}/four_state.vvp" \
-  -s four_state_tb tb/four_state/four_state_tb.v "${work}/flc_top_kit.v" \
+  -s four_state_tb "${bench}" "${work}/flc_top_kit.v" \
   tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv \
   "${cell_models[@]}" \
   > "${work}/compile.log" 2>&1 \
