@@ -1,8 +1,6 @@
-diff --git a/model/flc_model.py b/model/flc_model.py
-index 4d932d3..4efe73b 100644
 --- a/model/flc_model.py
 +++ b/model/flc_model.py
-@@ -69,7 +69,7 @@ COMPARATOR_MATCH = 0x00
+@@ -69,7 +69,7 @@
  COMPARATOR_MASK = 0x10
  COMPARATOR_CTRL = 0x20
  COMPARATOR_AREA_END = 0x700
@@ -11,13 +9,14 @@ index 4d932d3..4efe73b 100644
  CTRL_BITS = 0x1
  COMPARATOR_CTRL_BITS = 0x1FF1F
  COUNTER_MODULUS = 1 << 32
-@@ -688,7 +688,12 @@ class FlcModel:
+@@ -688,7 +688,13 @@
          if address in ADDRESS_SEQ:
              return self.seq_register(ADDRESS_SEQ.index(address)), False
          if COUNTER_BASE <= address < COUNTER_BASE + 4 * len(COUNTER_NAMES):
 -            return registers.counters[COUNTER_NAMES[(address - COUNTER_BASE) // 4]], False
 +            # The read samples at the coming edge and restarts the counter there, so the counts of that
-+            # edge go into the new value and no event is lost between two reads.
++            # edge go into the new value and no event is lost between two reads. Release 1.0 cleared a
++            # counter only on a write, and a read left it as it was.
 +            name = COUNTER_NAMES[(address - COUNTER_BASE) // 4]
 +            value = registers.counters[name]
 +            registers.counters[name] = 0
@@ -25,11 +24,9 @@ index 4d932d3..4efe73b 100644
          if TRIG_MASK_BASE <= address < TRIG_MASK_BASE + 4 * TRIGGER_PINS:
              return registers.trigger_mask[(address - TRIG_MASK_BASE) // 4], False
          if COMPARATOR_BASE <= address < COMPARATOR_AREA_END:
-diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 697a89b..551b732 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -1689,7 +1689,10 @@ def run(s):
+@@ -1689,7 +1689,10 @@
      if any(events[-IDLE_TAIL:]):
          raise AssertionError(f"{s.name}: events in the idle tail")
      s.model = model
@@ -41,11 +38,9 @@ index 697a89b..551b732 100644
  
  
  def check_intent(s, result):
-diff --git a/model/test_model.py b/model/test_model.py
-index 7cf81a7..b20856e 100644
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -239,5 +239,65 @@ class TraceFifoTest(unittest.TestCase):
+@@ -239,5 +239,65 @@
          self.assertEqual(word.tag, 0x8 | 0xA << 4)
  
  
