@@ -117,13 +117,13 @@ into build/flc/views/: the GDS, an abstract LEF, the timing models below,
 the netlist, one SPEF and the SDC of both modes. The kit's extraction rules
 have a single corner, so the one SPEF serves SS, TT and FF.
 
-================================================  ==========  ==========  ===============
-files                                             mode        corners     clocks
-================================================  ==========  ==========  ===============
-``flc_top_ss.lib``, ``flc_top_tt.lib``,           functional  SS, TT, FF  core_clk, hclk
+==================================================  ==========  ==========  ===============
+files                                               mode        corners     clocks
+==================================================  ==========  ==========  ===============
+``flc_top_ss.lib``, ``flc_top_tt.lib``,             functional  SS, TT, FF  core_clk, hclk
 ``flc_top_ff.lib``
 ``flc_top_shift_ss.lib``, ``flc_top_shift_ff.lib``  scan shift  SS, FF      scan_clk
-================================================  ==========  ==========  ===============
+==================================================  ==========  ==========  ===============
 
 Each model is written in an OpenROAD session with only its own corner
 loaded, from the mode's SDC without driving cells and output loads. Every
@@ -201,3 +201,14 @@ chain links                    SS setup      588.7       ``g_comparator[5].g_up.
 chain links                    FF hold       10.1        ``g_comparator[6].g_up.u_comparator.g_value[1].match_q[25]$_DFF_P_/QN``  ``g_comparator[6].g_up.u_comparator.g_value[0].match_q[25]$_DFF_P_/SI``
 chain links (shift)            FF hold       10.1        ``u_up_shadow_buffer.entry_valid_q[69]$_SDFFE_PP0P_/QN``                 ``u_up_shadow_buffer.entry_valid_q[71]$_SDFFE_PP0P_/SI``
 =============================  ============  ==========  =======================================================================  =======================================================================
+
+Release 1.1
+-----------
+
+Release 1.1 keeps the 1.0 outline, pins, pin order, clock tree and power
+grid, so you place and connect it as 1.0. Its views are in
+``build/flc_eco/views/`` after ``make eco_views``, which runs the same view
+check on them. The mean register arrivals of the clean run of commit
+9ad1abd match 1.0's within 0.1 ps, so the reference arrivals above hold.
+Only the counters change for software: a read clears, and ``ID`` reads
+0x464C4302 (the Gorinchem-FLC interface, section Register map).

@@ -1,5 +1,66 @@
+Releases
+========
+
+Two releases of the block are delivered. Release 1.1 differs from 1.0 in the
+counters and ``ID`` only, and it is built on the routed 1.0 database, so its
+placement, clock tree, pins and outline are 1.0's.
+
+================  ========  ======  ==========================================================
+release           commit    tag     sign-off
+================  ========  ======  ==========================================================
+1.1               9ad1abd   v1.1    SIGNOFF OPEN flc_eco: ``equiv`` leaves four CRC registers
+                                    undecided (a tool row in signoff/pending)
+1.0               b00e2b6   v1.0    SIGNOFF PASS flc
+================  ========  ======  ==========================================================
+
+Release 1.1
+-----------
+
+A read of a counter returns its value and restarts it at the step of that
+core_clk cycle, so the reads add up to the events. A write still clears.
+``ID`` reads 0x464C4302. The specification (section Counters) and the
+interface (register map and Requests that meet) give the rules, with what
+1.0 does, and review entry F28 gives the finding. A read now clears, so a
+debugger's memory view or a register dump of the counters clears them.
+
+``make signoff`` builds 1.0, then builds 1.1 from the 1.0 final database
+with ``eco/patch.tcl`` and ``eco/repair.tcl`` and signs it off with
+``signoff/flc_eco.toml``. The 1.1 RTL, model, bench and cases are patches
+in eco/, applied to a copy under ``build/eco/``. The views come from
+``make eco_views`` into ``build/flc_eco/views/``, with the same files as
+1.0's.
+
+From the clean run of commit 9ad1abd (runs/release_1_1.rst):
+
+==================================  ==========================  ==========================
+figure                              1.0                         1.1
+==================================  ==========================  ==========================
+setup at SS (func, shift)           +23.4 ps, +577.8 ps           +23.9 ps, +537.1 ps
+hold at FF (func, shift)            +9.9 ps, +2.9 ps              +10.1 ps, +7.8 ps
+cells added by the ECO              -                             502 (470 by the patch)
+nets rerouted by the ECO            -                             983
+clock insertion at SS, skew         321.1 ps, 55.8 ps             321.0 ps, 55.8 ps
+``sram_early`` members at SS        -124.4 to -103.7 ps           -124.4 to -103.6 ps
+hold buffers                        3.41% of the cell area        3.40% of the cell area
+worst slew at SS                    284 ps                        316.7 ps
+static IR drop (VDD, VSS)           1.36%, 1.37%                  1.36%, 1.37%
+power at SS                         96.4 mW                       96.4 mW
+throughput                          2001 flits per 1000 cycles    2001 flits per 1000 cycles
+==================================  ==========================  ==========================
+
+Open in 1.1:
+
+- ``equiv`` leaves the CRC check registers undecided. Their logic is
+  1.0's, which sign-off's ``frozen`` check shows and 1.0's ``equiv``
+  proved.
+- The read of a counter at 0xFFFFFFFF is proved on the RTL
+  (``make eco_counter_proof``), not simulated.
+- 1.0 has no spare cells, so 1.1 needed new cells in the base layers and is
+  not a metal-only change. The README gives the spare cells that the next
+  base-layer release should carry.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is the Gorinchem-FLC block at commit b00e2b6 (tag ``v1.0``),
 signed off by one ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a
@@ -10,7 +71,7 @@ synthesis to GDS with its ECO stage, the sign-off configuration and the
 project's own checks, and the documents in doc/.
 
 Contents
---------
+~~~~~~~~
 
 ==========================  ==================================================================
 item                        where
@@ -27,7 +88,7 @@ documents                   doc/specification.rst, doc/interface.rst, doc/floorp
 ==========================  ==================================================================
 
 Building the views
-------------------
+~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` builds the layout and the views and signs them off.
 ``make views`` alone rebuilds the views from ``build/flc/final.odb`` and
@@ -47,7 +108,7 @@ file                                    content
 ======================================  =======================================================
 
 Signed-off figures
-------------------
+~~~~~~~~~~~~~~~~~~
 
 From the clean run of commit b00e2b6 (runs/signoff_sixth.rst), which
 ended in ``SIGNOFF PASS flc``, with the project's scripts and the view check
@@ -73,7 +134,7 @@ and ``make mutant_proofs`` proves both surviving mutants equivalent at the
 ports.
 
 Open
-----
+~~~~
 
 - The flit inputs carry most of the hold buffers, because the flit port
   registers are among the tree's latest clock pins and the minimum input

@@ -37,4 +37,7 @@ ECO hold floor trial        502d15d  ECO and finish      +20.7     0          +1
 fifth full run, hold floor  502d15d  sign-off            +20.7     0          +10.7       0         0     9,687          signoff_fifth.rst
 closure trial               434e63e  sign-off (failed)   +17.6     0          +10.1       0         0     9,209          signoff_sixth.rst
 sixth full run, clean       b00e2b6  sign-off            +23.4     0          +2.9        0         0     8,981          signoff_sixth.rst
+1.1 ECO trial               555d600  ECO and finish      -7.8      -71.3      +10.1       0         0     9,206          release_1_1.rst
+seventh full run, 1.0       9ad1abd  sign-off            +23.4     0          +2.9        0         0     8,981          release_1_1.rst
+seventh full run, 1.1 ECO   9ad1abd  sign-off (open)     +23.9     0          +7.8        0         0     9,026          release_1_1.rst
 ==========================  =======  ==================  ========  =========  ==========  ========  ====  =============  ==========================
