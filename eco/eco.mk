@@ -8,10 +8,11 @@ ECO_STAGE_SCRIPTS := $(REPORT_SCRIPTS) flow/scripts/routing.tcl $(FLC_FUNC_SDC) 
 export FLC_SCRIPTS := $(PROJECT_HOME)/flow/scripts
 export FLC_ECO_BUILD := $(ECO_BUILD)
 
-.PHONY: eco_sources eco_synth eco_patch eco_repair eco_finish eco_views eco_scripts eco_counter_proof eco_mutant_proof_regs signoff_eco
+.PHONY: eco_sources eco_synth eco_golden eco_patch eco_repair eco_finish eco_views eco_scripts eco_counter_proof eco_mutant_proof_regs signoff_eco
 
 eco_sources: $(ECO_SOURCES)/sources.done
 eco_synth: $(ECO_BUILD)/1_synth.v
+eco_golden: $(ECO_BUILD)/1_golden.v
 eco_patch: $(ECO_BUILD)/11_patch.odb
 eco_repair: $(ECO_BUILD)/13_shift.odb
 eco_finish: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.png
@@ -44,6 +45,17 @@ $(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/synth.stamp
 	tail -n 5 $(ECO_BUILD)/logs/synth.log; test $$status = 0
 	cp $(ECO_ORFS)/results/asap7/flc/base/1_2_yosys.v $@
 	cp $(ECO_ORFS)/reports/asap7/flc/base/synth_stat.txt $(ECO_BUILD)/synth_stat.txt
+
+# Golden netlist for the equivalence check
+# The 1.0 synthesis with the changed registers' cones from the synthesis of
+# the patched RTL. A flat synthesis of the patched RTL maps the unchanged
+# CRC logic into other XOR trees than 1.0's, which the check cannot decide.
+ECO_REGISTERS := 'u_regs.g_counter[*].counter_q[*]' 'u_regs.local_data_q[0]' 'u_regs.local_data_q[1]'
+
+$(ECO_BUILD)/1_golden.v: $(ECO_BUILD)/1_synth.v $(FLC_BUILD)/1_synth.v eco/golden.py
+	python3 eco/golden.py --base $(FLC_BUILD)/1_synth.v --patched $(ECO_BUILD)/1_synth.v \
+	    --registers $(ECO_REGISTERS) --liberty $(FLC_SS_LIBS) --output $@.new
+	mv $@.new $@
 
 # Run one ECO stage with its log and elapsed time, then check the shift
 # constraints against its database
@@ -146,7 +158,7 @@ eco_scripts: $(ECO_BUILD)/final.gds $(ECO_BUILD)/1_synth.v
 
 # Sign-off of release 1.1
 ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/flc_eco
-signoff_eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.png $(ECO_BUILD)/1_synth.v $(FLC_BUILD)/flc.sources.toml
+signoff_eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.png $(ECO_BUILD)/1_golden.v $(FLC_BUILD)/flc.sources.toml
 	$(MAKE) --no-print-directory eco_views
 	@status=0; \
 	signoff run signoff/flc_eco.toml --out $(ECO_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(ECO_BUILD)/logs/signoff.log; \

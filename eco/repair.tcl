@@ -70,7 +70,55 @@ foreach inst [$block getInsts] {
 # since its setup has over 500 ps.
 global_route -start_incremental
 if {$mode eq "func"} {
-    repair_design
+    # Hold every net that the patch left alone
+    # Slew and capacitance are repaired with the fifth in hand of the 1.0
+    # stages, because the reroute below lengthens nets. The 1.0 nets closed
+    # up to 284 ps against the 320 ps limit, so only the patch's nets are
+    # free here, and the 1.0 nets stay as they were signed off.
+    set patch_nets [dict create]
+    set names [open $::env(FLC_ECO_BUILD)/11_patch_nets.txt]
+    foreach name [split [string trim [read $names]] "\n"] {
+        if {[$block findNet $name] eq "NULL"} {
+            error "net $name of the patch is not in the database"
+        }
+        dict set patch_nets $name 1
+    }
+    close $names
+    set kept {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $patch_nets [$net getName]]} continue
+        $net setDoNotTouch 1
+        lappend kept $net
+    }
+    puts "repair func: [dict size $patch_nets] patch nets free, [llength $kept] nets held"
+
+    # Free the 1.0 cells that only load the patch's nets
+    # The buffer that repair puts ahead of a load is refused at a dont_touch
+    # load (RSZ-3006). A 1.0 cell that drives a free net stays dont_touch,
+    # so that repair cannot resize it, and the check below stops on any
+    # other resize.
+    set released {}
+    foreach inst [$block getInsts] {
+        if {![$inst isDoNotTouch]} continue
+        set drives_free 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL" && [dict exists $patch_nets [$net getName]]} {
+                set drives_free 1
+            }
+        }
+        if {!$drives_free} {
+            $inst setDoNotTouch 0
+            lappend released $inst
+        }
+    }
+    repair_design -slew_margin 20 -cap_margin 20
+    foreach net $kept {
+        $net setDoNotTouch 0
+    }
+    foreach inst $released {
+        $inst setDoNotTouch 1
+    }
     repair_timing -setup -setup_margin $::env(FLC_SETUP_MARGIN)
 }
 foreach inst [$block getInsts] {

@@ -8,10 +8,12 @@ design = "eco/design.json"
 # About 50,000 cells and ten macros, flat
 patience = 3
 
-# The patched RTL's synthesis, so that equiv and rtl prove the ECO against
-# release 1.1
+# The 1.0 synthesis with the changed registers' cones from the patched RTL's
+# synthesis (eco/golden.py), so that equiv proves every other register
+# against the mapping that 1.0 signed off, while rtl proves the ECO netlist
+# against the patched RTL
 [files]
-synth = "build/flc_eco/1_synth.v"
+synth = "build/flc_eco/1_golden.v"
 odb = "build/flc_eco/final.odb"
 gds = "build/flc_eco/final.gds"
 
