@@ -54,7 +54,9 @@ Open in 1.1:
   1.0's, which sign-off's ``frozen`` check shows and 1.0's ``equiv``
   proved.
 - The read of a counter at 0xFFFFFFFF is proved on the RTL
-  (``make eco_counter_proof``), not simulated.
+  (``make eco_counter_proof``). It is simulated only with the counter
+  preloaded by a back-door write (``make eco_counter_wrap``), outside the
+  sign-off bench.
 - 1.0 has no spare cells, so 1.1 needed new cells in the base layers and is
   not a metal-only change. The README gives the spare cells that the next
   base-layer release should carry.

@@ -8,7 +8,8 @@ ECO_STAGE_SCRIPTS := $(REPORT_SCRIPTS) flow/scripts/routing.tcl $(FLC_FUNC_SDC) 
 export FLC_SCRIPTS := $(PROJECT_HOME)/flow/scripts
 export FLC_ECO_BUILD := $(ECO_BUILD)
 
-.PHONY: eco_sources eco_synth eco_patch eco_repair eco_finish eco_views eco_scripts eco_counter_proof eco_mutant_proof_regs signoff_eco
+.PHONY: eco_sources eco_synth eco_patch eco_repair eco_finish eco_views eco_scripts eco_counter_proof eco_counter_wrap \
+    eco_mutant_proof_regs signoff_eco
 
 eco_sources: $(ECO_SOURCES)/sources.done
 eco_synth: $(ECO_BUILD)/1_synth.v
@@ -124,6 +125,28 @@ eco_counter_proof: $(ECO_SOURCES)/sources.done
 	    || { grep -E "summary|DONE|ERROR" sby.log; echo "counter read proof failed"; exit 1; }
 	@grep -E "summary: (engine_0.*returned|  failed assertion|  reached cover)|DONE" $(ECO_FORMAL)/sby.log
 
+# Counter reads across the wrap, simulated in a run of its own
+# No run can bring a counter near 0xFFFFFFFF through the ports, so this build
+# defines FLC_BACKDOOR and the bench preloads the counter register inside
+# dut. The sign-off bench is built without it. The clock gate model is the
+# one that tb/run.sh writes.
+ECO_WRAP := $(abspath $(BUILD))/eco_counter_wrap
+eco_counter_wrap: $(ECO_SOURCES)/sources.done
+	rm -rf $(ECO_WRAP)
+	mkdir -p $(ECO_WRAP)
+	sed -n '/^module ICGx1_ASAP7_75t_L/,/^endmodule/p' tb/run.sh > $(ECO_WRAP)/ICGx1_ASAP7_75t_L.sv
+	@echo "building flc_tb with FLC_BACKDOOR in $(ECO_WRAP)"
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --timescale 1ns/1ps -CFLAGS -O2 \
+	    +define+FLC_BACKDOOR --top-module flc_tb -Mdir $(ECO_WRAP)/obj -o flc_tb $(ECO_WRAP)/ICGx1_ASAP7_75t_L.sv \
+	    $(ECO_SOURCES)/tb/models/fakeram_256x128.sv $(ECO_SOURCES)/tb/models/fakeram7_256x32.sv \
+	    $(ECO_SOURCES)/rtl/*.sv $(ECO_SOURCES)/tb/flc_tb.sv > $(ECO_WRAP)/build.log 2>&1 \
+	    || { tail -n 40 $(ECO_WRAP)/build.log; exit 1; }
+	@echo "running counter_wrap"
+	$(ECO_WRAP)/obj/flc_tb +verilator+seed+1 +test=counter_wrap +period_ns=1 > $(ECO_WRAP)/run.log 2>&1; \
+	    grep -vE '^- |^$$' $(ECO_WRAP)/run.log; \
+	    test "$$(grep -vE '^- |^FIGURE |^$$' $(ECO_WRAP)/run.log | tail -n 1)" = "BENCH PASS" \
+	    && ! grep -q 'BENCH FAIL' $(ECO_WRAP)/run.log || { echo "counter_wrap run failed"; exit 1; }
+
 # Views and the project's own checks on the ECO's database
 # The ECO keeps the 1.0 scan database, which the area check reads, and the
 # four-state bench is the patched copy's. The clock figures must match
@@ -138,6 +161,8 @@ eco_scripts: $(ECO_BUILD)/final.gds $(ECO_BUILD)/1_synth.v
 	    FOUR_STATE_BENCH=$(ECO_SOURCES)/tb/four_state/four_state_tb.v || status=1; \
 	echo "=== counter_proof"; \
 	if $(MAKE) --no-print-directory eco_counter_proof; then echo "=== counter_proof: pass"; else echo "=== counter_proof: FAIL"; status=1; fi; \
+	echo "=== counter_wrap"; \
+	if $(MAKE) --no-print-directory eco_counter_wrap; then echo "=== counter_wrap: pass"; else echo "=== counter_wrap: FAIL"; status=1; fi; \
 	echo "=== compare_clocks"; \
 	python3 scripts/compare_clocks.py $(FLC_BUILD)/checks/clocks.rpt $(ECO_BUILD)/checks/clocks.rpt \
 	    2>&1 | tee $(ECO_BUILD)/checks/compare_clocks.log; \

@@ -115,7 +115,7 @@ diff --git a/tb/flc_tb.sv b/tb/flc_tb.sv
  
      // protocol flits, new or replayed
      for (int d = 0; d < 2; d++) begin
-@@ -700,12 +732,131 @@
+@@ -700,12 +732,134 @@
        m_out_word = m_fifo.pop_front();
      end
      if (m_word_valid[source_slot]) begin
@@ -154,9 +154,12 @@ diff --git a/tb/flc_tb.sv b/tb/flc_tb.sv
 +  endfunction
 +
 +  // Kind 1 is the current base, kind 2 a sample by a transfer cut off by an hclk reset. A read keeps the
-+  // kinds that it matched as bits 1 << kind in m_match_kinds.
++  // kinds that it matched as bits 1 << kind in m_match_kinds. The current base is compared modulo 2^32,
++  // as the counter wraps, so a read after a wrap still finds the base of a preloaded counter.
 +  function automatic int base_kind(int i, longint base);
-+    if (base >= m_base_low[i] && base <= m_base_high[i]) begin
++    longint offset;
++    offset = (base - m_base_low[i]) & 64'hFFFF_FFFF;
++    if (offset <= m_base_high[i] - m_base_low[i]) begin
 +      return 1;
 +    end
 +    if (m_maybe_to[i] >= 0) begin
@@ -247,7 +250,7 @@ diff --git a/tb/flc_tb.sv b/tb/flc_tb.sv
    endfunction
  
    // ------------------------------------------------------------------
-@@ -978,6 +1129,120 @@
+@@ -978,6 +1132,120 @@
    endfunction
  
    // ------------------------------------------------------------------
@@ -368,7 +371,7 @@ diff --git a/tb/flc_tb.sv b/tb/flc_tb.sv
    // directed cases written by the reference model
  
    logic [1107:0] case_stim [STIM_DEPTH];
-@@ -1079,6 +1344,9 @@
+@@ -1079,6 +1347,9 @@
        SRC_RANDOM: begin
          gen_cycle();
        end
@@ -378,7 +381,7 @@ diff --git a/tb/flc_tb.sv b/tb/flc_tb.sv
        SRC_CASE: begin
          if (case_index < case_stim_cycles) begin
            line = case_stim[case_index];
-@@ -1216,6 +1484,10 @@
+@@ -1216,6 +1487,10 @@
              ahb_list[i].aborted = 1;
            end
          end
@@ -389,7 +392,7 @@ diff --git a/tb/flc_tb.sv b/tb/flc_tb.sv
          ahb_idle();
          ahb_active = 0;
          return;
-@@ -1228,9 +1500,11 @@
+@@ -1228,9 +1503,11 @@
            ahb_list[data].done = 1;
            ahb_list[data].error = resp_now;
            ahb_list[data].rdata = rdata_now;
@@ -401,7 +404,7 @@ diff --git a/tb/flc_tb.sv b/tb/flc_tb.sv
          end else begin
            ahb_list[data].waits++;
            if (error_first) begin
-@@ -1256,6 +1530,7 @@
+@@ -1256,6 +1533,7 @@
            data = -1;
          end
          if (issue < count) begin
@@ -409,7 +412,7 @@ diff --git a/tb/flc_tb.sv b/tb/flc_tb.sv
            data = issue;
            issue++;
            error_first = 0;
-@@ -1405,6 +1680,9 @@
+@@ -1405,6 +1683,9 @@
    int ignored_kinds = 3;
    int mailbox_kinds = 4;
    int clear_rounds = 3;
@@ -419,7 +422,7 @@ diff --git a/tb/flc_tb.sv b/tb/flc_tb.sv
  
    task automatic check_config_words(string what);
      logic [31:0] value;
-@@ -1416,15 +1694,23 @@
+@@ -1416,15 +1697,23 @@
      end
    endtask
  
@@ -444,7 +447,7 @@ diff --git a/tb/flc_tb.sv b/tb/flc_tb.sv
    // read ID until the slave answers OKAY, the first one without waiting
    task automatic poll_ready(string what, bit now, output int attempts);
      access_t result;
-@@ -1437,7 +1723,8 @@
+@@ -1437,7 +1726,8 @@
          return;
        end
        if (!result.error) begin
@@ -454,7 +457,7 @@ diff --git a/tb/flc_tb.sv b/tb/flc_tb.sv
            fail($sformatf("%s: ID read OKAY with %h", what, result.rdata));
          end
          return;
-@@ -1619,8 +1906,8 @@
+@@ -1619,8 +1909,8 @@
      t_up_end = core_cycle;
      window_end_ns = $realtime;
      window = real'((t_dn_end - t_dn_start) + (t_up_end - t_up_start)) / 2.0;
@@ -465,7 +468,7 @@ diff --git a/tb/flc_tb.sv b/tb/flc_tb.sv
      if (figure < 1990) begin
        fail($sformatf("throughput %0d flits per 1000 cycles, expected 2000", figure));
      end
-@@ -1632,11 +1919,8 @@
+@@ -1632,11 +1922,8 @@
      core_wait(300);
      stop_traffic();
      reg_read(A_COUNTERS + 12'h4, cleared);
@@ -479,7 +482,7 @@ diff --git a/tb/flc_tb.sv b/tb/flc_tb.sv
      check_model_registers("end of workload");
      if (m_count[C_CRC] != 0 || m_count[C_CRC + 1] != 0 || m_count[C_MISMATCH] != 0 || m_count[C_MISMATCH + 1] != 0
          || m_count[C_RETRY] != 0 || m_count[C_RETRY + 1] != 0 || m_count[C_ID] != 0 || m_count[C_ID + 1] != 0
-@@ -1675,7 +1959,7 @@
+@@ -1675,7 +1962,7 @@
      string base;
      string suffixes [6];
      ok = 0;
@@ -488,7 +491,7 @@ diff --git a/tb/flc_tb.sv b/tb/flc_tb.sv
      suffixes = '{".hdr.hex", ".cfg.hex", ".stim.hex", ".events.hex", ".trace.hex", ".exp.hex"};
      foreach (suffixes[i]) begin
        if (!file_exists({base, suffixes[i]})) begin
-@@ -1866,11 +2150,146 @@
+@@ -1866,11 +2153,146 @@
      return invert ? ~value : value;
    endfunction
  
@@ -635,7 +638,7 @@ diff --git a/tb/flc_tb.sv b/tb/flc_tb.sv
      int half;
      int attempts;
      access_t result;
-@@ -1879,6 +2298,8 @@
+@@ -1879,6 +2301,8 @@
      idle_ls[1] = 8'h5C;
      startup();
      half = comparators / 2;
@@ -644,7 +647,7 @@ diff --git a/tb/flc_tb.sv b/tb/flc_tb.sv
      progress($sformatf("COMPARATORS = %0d, reset values", comparators));
  
      // reset values
-@@ -2019,6 +2440,33 @@
+@@ -2019,6 +2443,33 @@
      reg_check(A_SEQ_DN, 32'h0, "SEQ_DN after a write");
      reg_check(A_SEQ_UP, 32'h0, "SEQ_UP after a write");
  
@@ -672,13 +675,13 @@ diff --git a/tb/flc_tb.sv b/tb/flc_tb.sv
 +        read_write_pairs(C_FLITS);
 +      end
 +    end
-+    progress("a read at 0xFFFFFFFF is not tested: no counter can be loaded or brought near 2^32 in a run");
++    progress("a read at 0xFFFFFFFF is left to the counter_wrap run, whose bench preloads the counter");
 +    check_model_registers("after the streams");
 +
      // make every counter count
      progress("traffic with errors, replays, mismatches and drops");
      for (int i = 0; i < config_words(); i++) begin
-@@ -2053,8 +2501,6 @@
+@@ -2053,8 +2504,6 @@
          fail($sformatf("the traffic left counter %h at 0", A_COUNTERS + 12'(4 * i)));
        end
      end
@@ -687,7 +690,7 @@ diff --git a/tb/flc_tb.sv b/tb/flc_tb.sv
  
      // configuration writes leave the counters alone
      progress("configuration writes with every counter non-zero");
-@@ -2070,6 +2516,7 @@
+@@ -2070,6 +2519,7 @@
        expect_error(1, 12'hF20 + 12'(4 * i), 3'b010, 2'b10, "unmapped write at the top");
      end
      check_model_registers("counters after configuration writes");
@@ -695,7 +698,7 @@ diff --git a/tb/flc_tb.sv b/tb/flc_tb.sv
  
      // RO registers with content
      reg_write(A_SEQ_DN, 32'h0);
-@@ -2079,14 +2526,21 @@
+@@ -2079,14 +2529,21 @@
      reg_check(A_SEQ_UP, model_seq(1), "SEQ_UP after a write");
      reg_check(A_STATUS, model_status(), "STATUS after a write");
  
@@ -725,7 +728,7 @@ diff --git a/tb/flc_tb.sv b/tb/flc_tb.sv
        end
      end
      check_model_registers("after clearing");
-@@ -2121,7 +2575,6 @@
+@@ -2121,7 +2578,6 @@
            progress($sformatf("FLITS %s after a clearing write: %0d, %0d above the flits after the response",
                               d ? "UP" : "DN", value, longint'(value) - (total - before_response[d])));
          end
@@ -733,7 +736,7 @@ diff --git a/tb/flc_tb.sv b/tb/flc_tb.sv
        end
      end
      check_model_registers("after clearing writes in traffic");
-@@ -2464,9 +2917,117 @@
+@@ -2464,9 +2920,117 @@
      reg_check(addr, value, {what, ", write after reset"});
    endtask
  
@@ -851,7 +854,7 @@ diff --git a/tb/flc_tb.sv b/tb/flc_tb.sv
      logic [11:0] addr;
      startup();
      addr = A_CMP + 12'h8;
-@@ -2486,6 +3047,73 @@
+@@ -2486,6 +3050,196 @@
        end
        progress($sformatf("%s reset across a %s done", (kind >= 2) ? "core" : "hclk", transfer_name(kind % 2 == 0)));
      end
@@ -922,20 +925,144 @@ diff --git a/tb/flc_tb.sv b/tb/flc_tb.sv
 +    if (later && lost != 0) begin
 +      fail($sformatf("two reads lost %0d flits", lost));
 +    end
++  endtask
++
++  // ------------------------------------------------------------------
++  // counters across the wrap
++
++  localparam int WRAP_LEAD = 20;
++  int wrap_spread = 2;
++  int wrap_margin = 4;
++
++`ifdef FLC_BACKDOOR
++  // Preload a counter by a back-door write to its register inside dut. A run of reasonable length cannot
++  // bring a counter near 0xFFFFFFFF through the ports, as that takes 2^32 events. Only the counter_wrap
++  // build defines FLC_BACKDOOR, so the sign-off bench never reaches inside dut.
++  task automatic counter_preload(int i, logic [31:0] value);
++    longint total;
++    if (source != SRC_IDLE) begin
++      fail($sformatf("%s preloaded with events in flight", counter_name(i)));
++    end
++    @(negedge core_clk);
++    total = longint'(m_count[i]);
++    case (i)
++      C_FLITS: dut.u_regs.g_counter[0].counter_q = value;
++      C_CRC: dut.u_regs.g_counter[2].counter_q = value;
++      default: fail($sformatf("no preload for %s", counter_name(i)));
++    endcase
++
++    // restart the scoreboard's count at the preload
++    m_base_low[i] = total - longint'(value);
++    m_base_high[i] = m_base_low[i];
++    m_maybe_to[i] = -1;
++  endtask
++
++  // The scoreboard checks each read against the model's events since the preload, modulo 2^32. The reads of
++  // a round, the last one after the stream, must add up to the preload plus every event of the round.
++  task automatic wrap_round(int i, logic [31:0] start, int wait_cycles, int reads, output logic [31:0] first,
++                            output bit top_on_step);
++    logic [11:0] addr;
++    logic [31:0] value;
++    logic [31:0] sum;
++    logic [31:0] expected;
++    longint count_before;
++    int on_step;
++    addr = A_COUNTERS + 12'(4 * i);
++    count_before = longint'(m_count[i]);
++    counter_preload(i, start);
++    stream_start(i, 0);
++    core_wait(wait_cycles);
++    on_step = m_reads_on_step[i];
++    reg_read(addr, first);
++    top_on_step = first == 32'hFFFF_FFFF && m_reads_on_step[i] > on_step;
++    sum = first;
++    for (int r = 1; r < reads; r++) begin
++      core_wait(WRAP_LEAD);
++      reg_read(addr, value);
++      sum += value;
++    end
++    stream_stop();
++    reg_read(addr, value);
++    sum += value;
++    expected = start + 32'(longint'(m_count[i]) - count_before);
++    progress($sformatf("%s preloaded with %h: first read %h, reads add up to %h, expected %h", counter_name(i),
++                       start, first, sum, expected));
++    if (sum !== expected) begin
++      fail($sformatf("%s preloaded with %h: the reads add up to %h, expected %h", counter_name(i), start, sum,
++                     expected));
++    end
++  endtask
++
++  task automatic counter_wrap(int i);
++    logic [11:0] addr;
++    logic [31:0] value;
++    logic [31:0] first;
++    logic [31:0] start;
++    bit top_on_step;
++    int lead;
++    int hits;
++    addr = A_COUNTERS + 12'(4 * i);
++
++    // measure the count that the first read of a stream returns
++    counter_restart(i, "wrap");
++    stream_start(i, 0);
++    core_wait(WRAP_LEAD);
++    reg_read(addr, value);
++    lead = int'(value);
++    stream_stop();
++    reg_read(addr, value);
++    progress($sformatf("%s: the first read of a stream returns %0d", counter_name(i), lead));
++
++    // Preload the counter so that the first read samples it near 0xFFFFFFFF. Some round must read
++    // 0xFFFFFFFF in a cycle with an event, which steps the counter across the wrap.
++    hits = 0;
++    for (int k = -wrap_spread; k <= wrap_spread; k++) begin
++      start = 32'hFFFF_FFFF - 32'(lead + k);
++      wrap_round(i, start, WRAP_LEAD, 2, first, top_on_step);
++      if (top_on_step) begin
++        hits++;
++      end
++    end
++    progress($sformatf("%s: reads of 0xFFFFFFFF in a cycle with an event: %0d", counter_name(i), hits));
++    if (hits == 0) begin
++      fail($sformatf("%s: no read sampled 0xFFFFFFFF in a cycle with an event", counter_name(i)));
++    end
++
++    // wrap with no read, then read
++    start = 32'hFFFF_FFFF - 32'(wrap_margin);
++    wrap_round(i, start, 2 * WRAP_LEAD, 1, first, top_on_step);
++    if (first >= start) begin
++      fail($sformatf("%s preloaded with %h read %h, which has not wrapped", counter_name(i), start, first));
++    end
++  endtask
++`endif
++
++  task automatic test_counter_wrap();
++`ifdef FLC_BACKDOOR
++    startup();
++    core_wait(10);
++    start_model();
++    counter_wrap(C_FLITS);
++    counter_wrap(C_CRC);
++    check_model_registers("after the wraps");
++`else
++    fail("counter_wrap preloads counters by a back-door write, so build the bench with FLC_BACKDOOR");
++`endif
    endtask
  
    // ------------------------------------------------------------------
-@@ -2498,7 +3126,8 @@
+@@ -2498,7 +3252,9 @@
        "reset_core": return 25000.0;
        "reset_hclk": return 15000.0;
        "reset_both": return 60000.0;
 -      "reset_mailbox": return 20000.0;
 +      "reset_mailbox": return 30000.0;
 +      "read_window": return 10000.0;
++      "counter_wrap": return 10000.0;
        default: return 60000.0;
      endcase
    endfunction
-@@ -2572,6 +3201,14 @@
+@@ -2572,6 +3328,22 @@
    end
  
    initial begin
@@ -947,15 +1074,24 @@ diff --git a/tb/flc_tb.sv b/tb/flc_tb.sv
 +  end
 +
 +  initial begin
++    wait (run_started);
++    if (test_name == "counter_wrap") begin
++      test_counter_wrap();
++      run_finished = 1;
++    end
++  end
++
++  initial begin
      idle_ls[0] = 8'h02;
      idle_ls[1] = 8'h02;
      config_clear();
-@@ -2609,7 +3246,7 @@
+@@ -2609,7 +3381,8 @@
                                "llcrd_ack", "bad_control_ak_twice"};
        "trace": case_list = '{"trace_backpressure", "unaligned_after_reset"};
        "comparators": case_list = '{"comparator_walk", "comparator_kinds"};
 -      "workload", "regs", "reset_core", "reset_hclk", "reset_both", "reset_mailbox": begin
-+      "workload", "regs", "reset_core", "reset_hclk", "reset_both", "reset_mailbox", "read_window": begin
++      "workload", "regs", "reset_core", "reset_hclk", "reset_both", "reset_mailbox", "read_window",
++      "counter_wrap": begin
        end
        default: begin
          fail($sformatf("unknown test %s", test_name));

@@ -31,6 +31,9 @@ the core's sample of the read and the write. 1.1 still drops those if
 software writes, because a write clears. Read alone, 1.1 loses nothing,
 where on 1.0 two reads return the same flits twice (the negative figure).
 
+The ``counter_wrap`` run, also outside sign-off, preloads a counter a few
+counts below 0xFFFFFFFF and reads it across the wrap (Not checked, below).
+
 The ECO
 -------
 
@@ -216,8 +219,13 @@ Not checked
 
 - ``equiv`` for the four CRC check registers (a tool row in
   signoff/pending). The frozen check stands in, with 1.0's ``equiv``.
-- The read of a counter at 0xFFFFFFFF in simulation. The bench cannot
-  reach it, and ``make eco_counter_proof`` proves it on the patched RTL.
+- The read of a counter at 0xFFFFFFFF through the ports. The bench cannot
+  count 2^32 events in a run, so the ``counter_wrap`` run
+  (``make eco_counter_wrap``) preloads ``FLITS_DN`` and ``CRC_ERR_DN`` a few
+  counts below it by a back-door write and simulates reads across the wrap,
+  one of them at 0xFFFFFFFF in a cycle with an event. That run is not one of
+  the sign-off runs, and ``make eco_counter_proof`` still proves the read from
+  any state on the patched RTL.
 - The survivor proofs of the 1.1 bench were not run on the netlist; the
   regs proof ran on the patched RTL (``make eco_mutant_proof_regs``).
 - No second clean run of 9ad1abd or of 502ac23.

@@ -97,6 +97,7 @@ whose 1.0 part repeated the 1.0 figures.
 | coverage | 90% of lines and branches | 99.0% lines, 98.2% branches | 99.0% lines, 98.2% branches | signoff `coverage` |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; both survivors proved equivalent | 29 of 30, 19 of 20; the regs survivor proved again | signoff `mutants`, `make mutant_proofs`, `make eco_mutant_proof_regs` |
 | counter reads | reads add up to the events, also from 0xFFFFFFFF | - | proved (abc pdr), the 1.0 control refuted | `make eco_counter_proof` |
+| counter wrap | preloaded reads across 0xFFFFFFFF match the model | - | pass for `FLITS_DN` and `CRC_ERR_DN` | `make eco_counter_wrap` |
 | static IR drop | at most 2% per rail | 1.36% on VDD, 1.37% on VSS at 96.4 mW | 1.36% on VDD, 1.37% on VSS at 96.4 mW | signoff `ir`, doc/power_grid.rst |
 | power | (no limit) | 96.4 mW at SS on the workload, macros at 35 mW as stated | 96.4 mW at SS on the workload | signoff `power` |
 
@@ -130,7 +131,9 @@ Open:
 - The bench cannot bring a counter to 0xFFFFFFFF (2^32 events would take
   over an hour of simulation), so the read there is covered by
   `make eco_counter_proof`, an unbounded proof on the patched flc_regs from
-  any start state, and not by the bench or gate simulation.
+  any start state. The `counter_wrap` run (`make eco_counter_wrap`) simulates
+  it with the counter preloaded by a back-door write, outside the sign-off
+  bench and gate simulation.
 - In the clean run of 9ad1abd the 1.1 four-state check failed, because
   it still used the 1.0 bench, which expects ID 0x464C4301. Commit 502ac23
   gives it the patched bench, and `make eco_scripts` at that commit passed
