@@ -29,20 +29,25 @@ reason = "release 1.1 is an ECO on the signed-off 1.0 layout: its cells, clock t
 
 # Size of the ECO
 # The patch adds 470 cells: 13 counters of 32 bits and two ID bits, one
-# gate at each changed register, and 52 for the read decode. Repair may add
-# two slew buffers on each of the 13 read-select nets and three hold
-# buffers at each of 8 shift endpoints under the margin.
+# gate at each changed register, and 52 for the read decode. Functional
+# repair works at 256 ps, the 1.0 stages' fifth of margin under the 320 ps
+# limit, on the patch's nets alone. On the patched database 14 of them are
+# over 256 ps (the 13 read-select nets at 311 to 389 ps and the reset net
+# that gained a load at 275 ps). A net at up to twice the target needs at
+# most two branches and a buffer for the wire ahead of them, so repair may
+# add three buffers on each, and three hold buffers at each of 8 shift
+# endpoints under the margin: 470 + 42 + 24 = 536.
 [[goal]]
 figure = "cells_added"
-max = 520
+max = 536
 
 # The patch rewires 917 nets (the 470 new ones, the 418 D nets that lost
 # their register and the 29 register outputs that gained a load), and
-# repair at most two more for each of its 50 cells. The router may move
-# about a tenth as many neighbours.
+# repair at most two more for each of its 66 cells. The router may move
+# about a tenth as many neighbours: 1.1 x (917 + 132) = 1,154.
 [[goal]]
 figure = "nets_rerouted"
-max = 1120
+max = 1154
 
 [[goal]]
 figure = "cells_removed"
