@@ -227,16 +227,16 @@ F27  The Liberty models timed each output at     minor     The models are writte
      the chip's load, about 12 ps of                       make views compares the models with the
      clock-to-output too much at SS, and shift             flat database by port group.
      had no model.
-F28  In release 1.0 firmware reads a counter     serious   Release 1.1: a read clears its counter      1.1 bench ``regs`` and the reset runs: a
-     and then clears it with a write, and                  at the edge that samples it, and the        read in an event's cycle on each counter,
-     every event counted between the read's                counter restarts at that cycle's count. A   sums of reads against the model over a
-     sample and the write is lost, so a burst              write still clears. The type is RC/WC and   stream of events, a read and a write a
-     of errors during a poll is partly                     ``ID`` reads 0x464C4302. The change is an   few cycles apart, a read in the first
-     unreported. The map also called the                   ECO on the 1.0 routed database.             cycle after each reset and one cut off
-     counters RC, which a register-model                                                               by each reset, ``ID``; signoff
-     generator takes as read to clear, so its                                                          ``gatesim`` on the ECO netlist
-     model mispredicted all 13. A read of
-     ``FLITS_DN`` and its clearing write in
-     traffic lose the flits of 21
+F28  In release 1.0 firmware reads a counter     serious   Release 1.1: a read clears its counter      1.1 bench ``regs`` and the reset
+     and then clears it with a write, and                  at the edge that samples it, and the        runs: a read in an event's cycle on
+     every event counted between the read's                counter restarts at that cycle's count. A   each counter, sums of reads against
+     sample and the write is lost, so a burst              write still clears. The type is RC/WC and   the model over a stream of events, a
+     of errors during a poll is partly                     ``ID`` reads 0x464C4302. The change is an   read and a write a few cycles apart,
+     unreported. The map also called the                   ECO on the 1.0 routed database.             a read in the first cycle after each
+     counters RC, which a register-model                                                               reset and one cut off by each reset,
+     generator takes as read to clear, so its                                                          ``ID``; signoff ``gatesim`` on the
+     model mispredicted all 13. A read of                                                              ECO netlist; ``counter_wrap`` across
+     ``FLITS_DN`` and its clearing write in                                                            0xFFFFFFFF; ``make
+     traffic lose the flits of 21                                                                      eco_counter_proof``
      core_clk cycles on the bench.
 ===  ==========================================  ========  ==========================================  =====================================

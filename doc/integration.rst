@@ -202,13 +202,15 @@ chain links                    FF hold       10.1        ``g_comparator[6].g_up.
 chain links (shift)            FF hold       10.1        ``u_up_shadow_buffer.entry_valid_q[69]$_SDFFE_PP0P_/QN``                 ``u_up_shadow_buffer.entry_valid_q[71]$_SDFFE_PP0P_/SI``
 =============================  ============  ==========  =======================================================================  =======================================================================
 
-Release 1.1
------------
+Release 1.1.1
+-------------
 
-Release 1.1 keeps the 1.0 outline, pins, pin order, clock tree and power
+Release 1.1.1 keeps the 1.0 outline, pins, pin order, clock tree and power
 grid, so you place and connect it as 1.0. Its views are in
 ``build/flc_eco/views/`` after ``make eco_views``, which runs the same view
 check on them. The mean register arrivals of the clean run of commit
-9ad1abd match 1.0's within 0.1 ps, so the reference arrivals above hold.
+fb94625 match 1.0's within 0.1 ps, so the reference arrivals above hold.
 Only the counters change for software: a read clears, and ``ID`` reads
-0x464C4302 (the Gorinchem-FLC interface, section Register map).
+0x464C4302 (the Gorinchem-FLC interface, section Register map). The 1.1
+candidate (commit 9ad1abd) has the same function and views of the same
+form, but is not signed off.

@@ -1,65 +1,85 @@
 Releases
 ========
 
-Two releases of the block are delivered. Release 1.1 differs from 1.0 in the
-counters and ``ID`` only, and it is built on the routed 1.0 database, so its
-placement, clock tree, pins and outline are 1.0's.
+Release 1.1.1 is the signed-off form of the 1.1 function: a read of a
+counter clears it in the same cycle, and ``ID`` reads 0x464C4302. It is
+built on the routed 1.0 database, so its placement, clock tree, pins and
+outline are 1.0's. Commit 9ad1abd (tag ``v1.1``) was the candidate of 1.1
+and is not signed off.
 
-================  ========  ======  ==========================================================
-release           commit    tag     sign-off
-================  ========  ======  ==========================================================
-1.1               9ad1abd   v1.1    SIGNOFF OPEN flc_eco: ``equiv`` leaves four CRC registers
-                                    undecided (a tool row in signoff/pending)
-1.0               b00e2b6   v1.0    SIGNOFF PASS flc
-================  ========  ======  ==========================================================
+================  ========  ========  ==========================================================
+release           commit    tag       sign-off
+================  ========  ========  ==========================================================
+1.1.1             fb94625   v1.1.1    SIGNOFF PASS flc and SIGNOFF PASS flc_eco
+1.1 (candidate)   9ad1abd   v1.1      not signed off: SIGNOFF OPEN flc_eco, with ``equiv``
+                                      leaving four CRC registers undecided
+1.0               b00e2b6   v1.0      SIGNOFF PASS flc
+================  ========  ========  ==========================================================
 
-Release 1.1
------------
+Release 1.1.1
+-------------
 
 A read of a counter returns its value and restarts it at the step of that
 core_clk cycle, so the reads add up to the events. A write still clears.
-``ID`` reads 0x464C4302. The specification (section Counters) and the
-interface (register map and Requests that meet) give the rules, with what
-1.0 does, and review entry F28 gives the finding. A read now clears, so a
-debugger's memory view or a register dump of the counters clears them.
+``ID`` reads 0x464C4302, as in the 1.1 candidate, since the function is the
+same. The specification (section Counters) and the interface (register map
+and Requests that meet) give the rules, with what 1.0 does, and review
+entry F28 gives the finding. A read now clears, so a debugger's memory view
+or a register dump of the counters clears them.
 
-``make signoff`` builds 1.0, then builds 1.1 from the 1.0 final database
+``make signoff`` builds 1.0, then builds 1.1.1 from the 1.0 final database
 with ``eco/patch.tcl`` and ``eco/repair.tcl`` and signs it off with
-``signoff/flc_eco.toml``. The 1.1 RTL, model, bench and cases are patches
-in eco/, applied to a copy under ``build/eco/``. The views come from
-``make eco_views`` into ``build/flc_eco/views/``, with the same files as
-1.0's.
+``signoff/flc_eco.toml``. The RTL, model, bench and cases are patches in
+eco/, applied to a copy under ``build/eco/``. The views come from ``make
+eco_views`` into ``build/flc_eco/views/``, with the same files as 1.0's.
 
-From the clean run of commit 9ad1abd (runs/release_1_1.rst):
+1.1.1 differs from the candidate in three ways (runs/release_1_1_1.rst).
+The equivalence check compares the ECO netlist with the 1.0 synthesis in
+which only the changed registers' cones come from the synthesis of the
+patched RTL (``eco/golden.py``), where the candidate's golden was a flat
+synthesis of the patched RTL whose CRC trees the check could not match.
+The ECO repairs slew and capacitance a fifth under the limits, as the 1.0
+stages do, where the candidate repaired at the limits. The ``counter_wrap``
+run simulates a read across 0xFFFFFFFF with the counter preloaded by a
+back-door write.
+
+From the clean run of commit fb94625 (runs/release_1_1_1.rst):
 
 ==================================  ==========================  ==========================
-figure                              1.0                         1.1
+figure                              1.0                         1.1.1
 ==================================  ==========================  ==========================
-setup at SS (func, shift)           +23.4 ps, +577.8 ps           +23.9 ps, +537.1 ps
+setup at SS (func, shift)           +23.4 ps, +577.8 ps           +23.9 ps, +611.3 ps
 hold at FF (func, shift)            +9.9 ps, +2.9 ps              +10.1 ps, +7.8 ps
-cells added by the ECO              -                             502 (470 by the patch)
-nets rerouted by the ECO            -                             983
+cells added by the ECO              -                             515 (470 by the patch)
+nets rerouted by the ECO            -                             1,001
 clock insertion at SS, skew         321.1 ps, 55.8 ps             321.0 ps, 55.8 ps
 ``sram_early`` members at SS        -124.4 to -103.7 ps           -124.4 to -103.6 ps
 hold buffers                        3.41% of the cell area        3.40% of the cell area
-worst slew at SS                    284 ps                        316.7 ps
+worst slew at SS                    284.4 ps                      284.4 ps (the same 1.0 pin)
 static IR drop (VDD, VSS)           1.36%, 1.37%                  1.36%, 1.37%
 power at SS                         96.4 mW                       96.4 mW
 throughput                          2001 flits per 1000 cycles    2001 flits per 1000 cycles
 ==================================  ==========================  ==========================
 
-Open in 1.1:
+Open in 1.1.1:
 
-- ``equiv`` leaves the CRC check registers undecided. Their logic is
-  1.0's, which sign-off's ``frozen`` check shows and 1.0's ``equiv``
-  proved.
-- The read of a counter at 0xFFFFFFFF is proved on the RTL
-  (``make eco_counter_proof``). It is simulated only with the counter
+- The read of a counter at 0xFFFFFFFF is simulated only with the counter
   preloaded by a back-door write (``make eco_counter_wrap``), outside the
-  sign-off bench.
-- 1.0 has no spare cells, so 1.1 needed new cells in the base layers and is
-  not a metal-only change. The README gives the spare cells that the next
-  base-layer release should carry.
+  sign-off bench, and proved on the RTL (``make eco_counter_proof``).
+- 1.0 has no spare cells, so 1.1.1 needed new cells in the base layers and
+  is not a metal-only change. The README gives the spare cells that the
+  next base-layer release should carry.
+
+Release 1.1 candidate
+---------------------
+
+Commit 9ad1abd (tag ``v1.1``) holds the 1.1 function and was built and
+checked by one clean ``make signoff`` (runs/release_1_1.rst). It ended in
+SIGNOFF OPEN flc_eco, because ``equiv`` left the next states of the four
+CRC check registers undecided against the flat synthesis of the patched
+RTL, and its four-state check still read the 1.0 bench. It is not signed
+off, and its read-select nets closed at 316.7 ps of slew against 320 ps.
+Use 1.1.1.
 
 Release 1.0
 -----------

@@ -40,4 +40,7 @@ sixth full run, clean       b00e2b6  sign-off            +23.4     0          +2
 1.1 ECO trial               555d600  ECO and finish      -7.8      -71.3      +10.1       0         0     9,206          release_1_1.rst
 seventh full run, 1.0       9ad1abd  sign-off            +23.4     0          +2.9        0         0     8,981          release_1_1.rst
 seventh full run, 1.1 ECO   9ad1abd  sign-off (open)     +23.9     0          +7.8        0         0     9,026          release_1_1.rst
+1.1.1 ECO trial             ae7d0b8  ECO and finish      +23.9     0          +7.8        0         0     9,027          release_1_1_1.rst
+eighth full run, 1.0        fb94625  sign-off            +23.4     0          +2.9        0         0     8,981          release_1_1_1.rst
+eighth full run, 1.1.1 ECO  fb94625  sign-off            +23.9     0          +7.8        0         0     9,027          release_1_1_1.rst
 ==========================  =======  ==================  ========  =========  ==========  ========  ====  =============  ==========================

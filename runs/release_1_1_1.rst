@@ -35,12 +35,13 @@ changed registers (the 416 counter bits and ``local_data_q`` bits 0 and 1)
 it takes the next-state cone from the patched synthesis, back to registers,
 macros and input ports, maps the 464 cone inputs to the same registers and
 ports in the 1.0 netlist, and connects the register's D pin to the copy.
-The 1.0 cells that then drive nothing are dropped::
+The 1.0 cells that then drive nothing are dropped (lines of the clean run,
+with the clone's folder left out of the path, and the same as in the trial)::
 
     golden: 418 changed registers
     golden: 1586 cells in the patched cones, 464 nets at their inputs
     golden: 1310 base cells drive nothing after the change and are dropped
-    golden: 52562 cells written to /var/cache/flc-anal/golden.v (52286 base, 1310 dropped, 1586 copied)
+    golden: 52562 cells written to build/flc_eco/1_golden.v.new (52286 base, 1310 dropped, 1586 copied)
 
 With ``files.synth`` set to that netlist, on the 9ad1abd database::
 
@@ -132,3 +133,64 @@ passed on the result with the golden netlist::
 
 The worst slew at SS is 284.4 ps, at a 1.0 pin and 1.0's own worst, so
 every ECO net is below it. Setup at SS stayed at +23.9 ps.
+
+Clean run
+---------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` ran without a break in a
+fresh clone of commit fb94625 with an empty ``build/`` and ``HOME``, from
+03:00 to 07:11 UTC. It rebuilt 1.0 to the same final DEF, byte for byte, as
+the clean run of 9ad1abd (and so of b00e2b6), and then built 1.1.1 on it::
+
+    SIGNOFF PASS flc: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+    PASS  equiv        6 of 6 items passed, 123 s
+    PASS  frozen       7 of 7 items passed, 265 s
+    PASS  goals        6 of 6 items passed, 0 s
+    slew/func/SS 0 pins over; worst _65455_/B 0.2844 ns (at most 0.32)
+    SIGNOFF PASS flc_eco: 29 passed; not applicable: lock, antenna, levels, faults, record
+
+The lock check is not applicable in a clone outside the project's home, as
+in the earlier clean runs. The project's scripts passed on both final
+databases: check_clocks, check_area, scan_shift, four_state (the 1.1.1
+database with the patched four-state bench), worst_paths, and for 1.1.1
+also the counter proof, the ``counter_wrap`` run and the clock comparison
+with 1.0::
+
+    view check passed                (flc, then flc_eco)
+    === check_clocks: pass           (both)
+    === check_area: pass             (both)
+    === scan_shift: pass             (both)
+    === four_state: pass             (both)
+    === worst_paths: pass            (both)
+    === counter_proof: pass
+    === counter_wrap: pass
+    pass: 14 clock figures compared, within 1.0 ps required
+    === compare_clocks: pass
+
+==============================  ======================  ======================
+figure (flc_eco)                9ad1abd (candidate)     fb94625 (1.1.1)
+==============================  ======================  ======================
+verdict                         SIGNOFF OPEN            SIGNOFF PASS
+``equiv`` registers             10,667 of 10,671        10,671 of 10,671
+``size`` cells of the golden    52,679                  52,552
+setup at SS, func               +23.9 ps                +23.9 ps
+setup at SS, shift              +537.1 ps               +611.3 ps
+hold at FF, func and shift      +10.1 ps, +7.8 ps       +10.1 ps, +7.8 ps
+worst slew at SS                316.7 ps (ECO net)      284.4 ps (1.0 pin)
+cells added                     502 (at most 520)       515 (at most 536)
+nets rerouted                   983 (at most 1,120)     1,001 (at most 1,154)
+cell area                       9,026.0 um2             9,026.7 um2
+hold buffers                    3.40%                   3.40%
+SLVT share                      5.27%                   5.29%
+clock insertion at SS           321.0 ps                321.0 ps
+four-state check                failed (1.0 bench)      pass
+==============================  ======================  ======================
+
+Not checked
+-----------
+
+- The ``counter_wrap`` run is not a sign-off run and does not run on the
+  netlists, since its preload reaches inside the RTL.
+- The ``TRACE_DROP`` counter, which can step by up to 8, is not in the
+  ``counter_wrap`` run. ``make eco_counter_proof`` covers it.
+- No second clean run of fb94625.

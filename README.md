@@ -9,11 +9,11 @@ and sends selected 128-bit message records out of a 256-bit trace port with
 four trigger pins. Configuration and error counters are reached over an
 AHB-Lite slave on a 400 MHz clock.
 
-Release 1.1 changes one rule: a read of a counter returns it and clears it
-in the same core_clk cycle, so the reads add up to the events, and `ID`
+Release 1.1.1 changes one rule: a read of a counter returns it and clears
+it in the same core_clk cycle, so the reads add up to the events, and `ID`
 reads 0x464C4302. It is built as a functional ECO on the routed 1.0
 database (eco/, doc/release.rst), which keeps the 1.0 placement, clock
-tree, pins and outline.
+tree, pins and outline. It has the function of the 1.1 candidate.
 
 ![Routed layout](doc/images/routed.png)
 
@@ -24,28 +24,31 @@ nets over them, the pins as marks on each edge by interface, and the
 keep-out in the south-west corner. The macros have no layout in the kit and
 are drawn as their outlines.
 
-**Status: release 1.0 signed off (commit b00e2b6, tag `v1.0`); release 1.1
-(commit 9ad1abd, tag `v1.1`) not signed off, with one open tool item.**
-`make signoff THREADS=8 SIGNOFF_ARGS=--record`, run without a break in a
-fresh clone of commit 9ad1abd with an empty `build/` and `HOME` (22:13 to
-01:42 UTC, runs/release_1_1.rst), rebuilt 1.0 to the same final DEF, byte
-for byte, as the clean run of b00e2b6 and ended in SIGNOFF PASS flc, with
-the project's own scripts and the view check passed. It then built release
-1.1 on that database and ended in SIGNOFF OPEN flc_eco: 28 checks passed,
-and `equiv`, which leaves the next state of the four CRC check registers
-undecided, stands in signoff/pending as a tool row. On the 1.1 database the
-view check and the project's scripts passed but the four-state check,
-which still read the 1.0 bench and its `ID`. Commit 502ac23 gives that
-check the 1.1 bench, and `make eco_scripts` at that commit passed on the
-clean run's databases. The 1.1 clock figures match 1.0's within 0.1 ps.
-Figures below come from that run. The commits after 9ad1abd change only
-records, documents, pictures, the four-state check's bench (502ac23) and a
-comment in the model patch that says what 1.0 does.
+**Status: release 1.0 signed off (commit b00e2b6, tag `v1.0`); release
+1.1.1 signed off (commit fb94625, tag `v1.1.1`).** `make signoff THREADS=8
+SIGNOFF_ARGS=--record`, run without a break in a fresh clone of commit
+fb94625 with an empty `build/` and `HOME` (03:00 to 07:11 UTC,
+runs/release_1_1_1.rst), rebuilt 1.0 to the same final DEF, byte for
+byte, as the clean runs of b00e2b6 and 9ad1abd and ended in SIGNOFF PASS
+flc. It then built release 1.1.1 on that database and ended in SIGNOFF
+PASS flc_eco. The project's own scripts passed on both final databases,
+with the clock comparison, the counter proof and the `counter_wrap` run on
+1.1.1, and the 1.1.1 clock figures match 1.0's within 0.1 ps. Figures
+below come from that run. The commits after fb94625 change only records,
+documents and pictures.
 
-![Routed layout of release 1.1](doc/images/routed_1_1.png)
+Commit 9ad1abd (tag `v1.1`) is the 1.1 candidate, with the same function.
+It is not signed off: its clean run ended in SIGNOFF OPEN flc_eco, because
+`equiv` left four CRC check registers undecided against a flat synthesis
+of the patched RTL (runs/release_1_1.rst). 1.1.1 compares the ECO netlist
+with the 1.0 synthesis in which only the changed registers' cones come
+from the patched RTL's synthesis, repairs the ECO's nets a fifth under the
+slew limit, and adds the `counter_wrap` run (runs/release_1_1_1.rst).
 
-The 1.1 picture is drawn the same way from the clean run's 1.1 DEF. The 470
-patch cells lie within 1.2 um of the counters and the mailbox registers
+![Routed layout of release 1.1.1](doc/images/routed_1_1.png)
+
+The 1.1.1 picture is drawn the same way from the 1.1.1 DEF of the clean run
+of fb94625. The 470 patch cells lie within 1.2 um of the counters and the mailbox registers
 (about x = 118 to 144 um, y = 82 to 161 um), too small to show at this
 scale.
 
@@ -66,21 +69,22 @@ in eco/, applied to a copy, for review entry F28.
 ## Targets
 
 Release 1.0 figures come from the clean run of b00e2b6 (runs/signoff_sixth.rst),
-release 1.1 figures from the clean run of 9ad1abd (runs/release_1_1.rst),
+release 1.1.1 figures from the clean run of fb94625 (runs/release_1_1_1.rst),
 whose 1.0 part repeated the 1.0 figures.
 
-| target | limit | 1.0 (b00e2b6) | 1.1 (9ad1abd) | run |
+| target | limit | 1.0 (b00e2b6) | 1.1.1 (fb94625) | run |
 |---|---|---|---|---|
-| setup at SS | 0 ps, 5% OCV, 30 ps uncertainty | +23.4 ps (func), +577.8 ps (shift) | +23.9 ps (func), +537.1 ps (shift) | signoff `slack` |
+| setup at SS | 0 ps, 5% OCV, 30 ps uncertainty | +23.4 ps (func), +577.8 ps (shift) | +23.9 ps (func), +611.3 ps (shift) | signoff `slack` |
 | hold | 0 ps, 10 ps uncertainty, SS, TT and FF | func +28.2 / +17.3 / +9.9 ps; shift +24.5 / +14.9 / +2.9 ps | func +28.5 / +17.3 / +10.1 ps; shift +28.5 / +17.3 / +7.8 ps | signoff `slack` |
 | routing | no violation | 0 after detailed route and after each ECO round | 0 after each ECO route | signoff `routing`, `drc` |
 | throughput | 2000 flits per 1000 cycles | 2001 (`FIGURE flits_per_kcycle`) | 2001 | signoff `bench` |
 | flit-to-trigger latency | at most 8 cycles | 6 cycles | 6 cycles | bench `workload` |
-| size | about 50,000 instances | 52,276 cells at synthesis, `COMPARATORS` = 8 | 52,679 cells at synthesis of the patched RTL (for the equivalence checks) | signoff `size` |
-| ECO size | (own goals, derived in runs/release_1_1.rst) | - | 502 cells added (at most 520), 983 nets rerouted (at most 1,120), none moved, removed or resized | signoff `frozen`, `goals` |
+| size | about 50,000 instances | 52,276 cells at synthesis, `COMPARATORS` = 8 | 52,552 cells in the golden netlist (1.0 synthesis with the 418 changed registers' cones from the patched RTL) | signoff `size` |
+| ECO size | (own goals, derived in runs/release_1_1_1.rst) | - | 515 cells added (at most 536), 1,001 nets rerouted (at most 1,154), none moved, removed or resized | signoff `frozen`, `goals` |
+| equivalence | every register proved against the synthesis | 10,671 of 10,671 | 10,671 of 10,671 against the golden netlist | signoff `equiv` |
 | ECO keeps 1.0 | placement, clock tree, pins, pin order, outline, logic outside the change | - | kept; logic differs only at the 416 counter bits and `local_data_q` bits 0 and 1 | signoff `frozen` |
 | outline | at most 39,080 um2, fixed at RTL freeze | 39,079.5 um2 (173.340 x 225.450 um) | the same | signoff `goals` |
-| SLVT share | at most 28% of cells | 5.30% | 5.27% | scripts/check_area.tcl |
+| SLVT share | at most 28% of cells | 5.30% | 5.29% | scripts/check_area.tcl |
 | hold buffers | under 10% of cell area | 3.41% (3,082 cells) | 3.40% (3,090 cells) | scripts/check_area.tcl |
 | utilization at floorplan | 53% | 52.80% (54.69% in the final layout) | 52.80% (54.81% in the final layout) | scripts/check_area.tcl |
 | core width | at least 161 um | 171.288 um | the same | doc/floorplan.rst |
@@ -91,9 +95,9 @@ whose 1.0 part repeated the 1.0 figures.
 | clock figures against 1.0 | within 1 ps | - | largest difference 0.1 ps over 14 figures | scripts/compare_clocks.py |
 | port registers | within 50 ps of the mean | 33.9 ps at SS, 29.3 ps at FF (core_clk) | 33.9 ps at SS, 29.3 ps at FF | signoff `clocks` |
 | clock-pin slew | 60 ps at TT | 50.7 ps | 50.8 ps | signoff `clocks` |
-| slew | 320 ps | 0 pins over, worst 284 ps at SS | 0 pins over, worst 316.7 ps at SS (a read-select net) | signoff `electrical` |
+| slew | 320 ps | 0 pins over, worst 284.4 ps at SS | 0 pins over, worst 284.4 ps at SS (the same 1.0 pin) | signoff `electrical` |
 | scan shift | every chain flushes | 16 chains, 10,659 flops | 16 chains flush | scripts/scan_shift.sh |
-| four-state reset | no unknown control output | pass | pass with the 1.1 bench (commit 502ac23); the 1.0 bench fails on the new `ID` | scripts/four_state.sh |
+| four-state reset | no unknown control output | pass | pass with the 1.1.1 bench | scripts/four_state.sh |
 | coverage | 90% of lines and branches | 99.0% lines, 98.2% branches | 99.0% lines, 98.2% branches | signoff `coverage` |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; both survivors proved equivalent | 29 of 30, 19 of 20; the regs survivor proved again | signoff `mutants`, `make mutant_proofs`, `make eco_mutant_proof_regs` |
 | counter reads | reads add up to the events, also from 0xFFFFFFFF | - | proved (abc pdr), the 1.0 control refuted | `make eco_counter_proof` |
@@ -112,34 +116,27 @@ both modes) from `make views`; and sign-off of release 1.0, with every
 check of `signoff run signoff/flc.toml` passed in both modes and the
 project's own scripts passed.
 
-For release 1.1: the patches of the RTL, model, bench, cases and four-state
-bench in eco/, with the 1.1 bench at 99.0% of lines and 98.2% of branches
-and 29 of 30 and 19 of 20 mutants caught; the ECO stages from the 1.0
-final database to GDS, with 502 cells added, none moved or removed, and
-the 1.0 placement, clock tree, pins, pin order and outline kept; the views
-of the 1.1 database and their check; and every check of `signoff run
-signoff/flc_eco.toml` but `equiv`.
+For release 1.1.1: the patches of the RTL, model, bench, cases and
+four-state bench in eco/, with the bench at 99.0% of lines and 98.2% of
+branches and 29 of 30 and 19 of 20 mutants caught; the ECO stages from the
+1.0 final database to GDS, with 515 cells added, none moved or removed, and
+the 1.0 placement, clock tree, pins, pin order and outline kept; the golden
+netlist of its equivalence check; the views of the 1.1.1 database and their
+check; and sign-off, with every check of `signoff run signoff/flc_eco.toml`
+passed and the project's own scripts passed.
 
 Open:
 
-- Release 1.1 is not signed off. `equiv` leaves the next state of the four
-  CRC check registers undecided (signoff/pending, a tool row). The patched
-  RTL's synthesis maps the unchanged CRC logic into other XOR trees than
-  1.0's, and the check's ABC run stops at its conflict limit. Sign-off's
-  `frozen` check with `logic` kept finds those registers' logic unchanged
-  from the 1.0 netlist, whose `equiv` passed, and that stands in.
 - The bench cannot bring a counter to 0xFFFFFFFF (2^32 events would take
-  over an hour of simulation), so the read there is covered by
-  `make eco_counter_proof`, an unbounded proof on the patched flc_regs from
-  any start state. The `counter_wrap` run (`make eco_counter_wrap`) simulates
-  it with the counter preloaded by a back-door write, outside the sign-off
-  bench and gate simulation.
-- In the clean run of 9ad1abd the 1.1 four-state check failed, because
-  it still used the 1.0 bench, which expects ID 0x464C4301. Commit 502ac23
-  gives it the patched bench, and `make eco_scripts` at that commit passed
-  on the clean run's databases.
-- The read-select nets of 1.1 reach 316.7 ps of slew at SS against
-  the 320 ps limit, since the ECO repairs slew without a margin.
+  over an hour of simulation). The `counter_wrap` run (`make
+  eco_counter_wrap`) simulates the read there with `FLITS_DN` and
+  `CRC_ERR_DN` preloaded by a back-door write, outside the sign-off bench
+  and gate simulation, and `make eco_counter_proof` proves every counter's
+  reads from any start state on the patched flc_regs.
+- `rtl` still leaves the four CRC check registers, among 45 compare
+  points, on 64 random runs of 20,000 cycles against the patched RTL, as it
+  does for 1.0 (41 points). `equiv` proves them against the golden.
+- No second clean run of fb94625.
 - The flit inputs keep 2,500 of the 3,082 hold buffers. Their minimum
   input delay is 0 ps from the mean register arrival, and the flit port
   registers are among the tree's latest clock pins, so each needs 30 to
@@ -164,8 +161,8 @@ Open:
   100 ps of functional setup slack.
 - The timing models carry no OCV derates, so through them the block looks
   better on setup and hold than in its own sign-off (doc/integration.rst).
-- The 1.0 part of the clean run of 9ad1abd repeated the offsets of
-  b00e2b6's run (runs/release_1_1.rst).
+- The 1.0 parts of the clean runs of 9ad1abd and fb94625 repeated the
+  offsets of b00e2b6's run.
 
 The two mutants that survive the bench (29 of 30 and 19 of 20 caught,
 against 26 and 14 required) are proved equivalent to the design at the
@@ -201,11 +198,12 @@ project's sign-off), OpenROAD and OpenSTA, OpenROAD-flow-scripts in
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, generated cases up to date, `signoff run --only lock,design,bench,mutants,coverage`, the 1.1 copy's model tests and `signoff run signoff/flc_eco.toml --only lock,design,bench`, the flow through detailed placement, `signoff run --early` on the placed database, and the floorplan and scan check |
-| `make signoff` | both releases: the whole 1.0 flow to GDS, its hand-off views, `signoff run signoff/flc.toml` (every check, both modes, SS, TT and FF) and the project's own scripts, then the 1.1 ECO on the 1.0 final database with its views, `signoff run signoff/flc_eco.toml` and the same scripts; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
+| `make signoff` | both releases: the whole 1.0 flow to GDS, its hand-off views, `signoff run signoff/flc.toml` (every check, both modes, SS, TT and FF) and the project's own scripts, then the 1.1.1 ECO on the 1.0 final database with its views, `signoff run signoff/flc_eco.toml` and the same scripts; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make eco_sources` | copies rtl/, tb/, model/ and tests/ to `build/eco/` and applies the patches in eco/ there |
-| `make eco_synth`, `make eco_patch`, `make eco_repair`, `make eco_finish` | the 1.1 stages into `build/flc_eco/`: synthesis of the patched RTL for the equivalence checks, the logic change on the 1.0 final database, repair in both modes, fill and GDS |
-| `make eco_views`, `make eco_scripts` | the views and the project's own checks on the 1.1 database, with the clock comparison against 1.0 and the counter read proof |
+| `make eco_synth`, `make eco_golden`, `make eco_patch`, `make eco_repair`, `make eco_finish` | the 1.1.1 stages into `build/flc_eco/`: synthesis of the patched RTL, the golden netlist for the equivalence check (eco/golden.py), the logic change on the 1.0 final database, repair in both modes, fill and GDS |
+| `make eco_views`, `make eco_scripts` | the views and the project's own checks on the 1.1.1 database, with the clock comparison against 1.0, the counter read proof and the `counter_wrap` run |
 | `make eco_mutant_proof_regs` | the regs survivor's proof on the patched RTL |
+| `make eco_counter_wrap` | the `counter_wrap` run of the patched bench, built with `FLC_BACKDOOR` |
 | `make place` | synthesis and the flow stages through detailed placement into `build/flc/` |
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets |
 | `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the stages after placement, each saving its database in `build/flc/`; `eco` runs both ECO rounds |
@@ -228,7 +226,7 @@ project's sign-off), OpenROAD and OpenSTA, OpenROAD-flow-scripts in
 | model/ | Python reference model, case generator, Murphi models |
 | tests/cases/ | directed cases generated by model/gen_cases.py |
 | formal/ | mutant equivalence proofs (sby) and their patches |
-| eco/ | release 1.1: the RTL, model, bench and case patches, the copy's design.json, the ECO stages and the counter read proof |
+| eco/ | release 1.1.1: the RTL, model, bench and case patches, the copy's design.json, the ECO stages, the golden netlist script and the counter read proof |
 | constraints/ | func.sdc and shift.sdc |
 | flow/ | synthesis settings and the Tcl stages |
 | signoff/ | sign-off configuration and the specification's limits |
