@@ -69,7 +69,7 @@ COMPARATOR_MATCH = 0x00
 COMPARATOR_MASK = 0x10
 COMPARATOR_CTRL = 0x20
 COMPARATOR_AREA_END = 0x700
-ID_VALUE = 0x464C4301
+ID_VALUE = 0x464C4302
 CTRL_BITS = 0x1
 COMPARATOR_CTRL_BITS = 0x1FF1F
 COUNTER_MODULUS = 1 << 32
@@ -688,7 +688,13 @@ class FlcModel:
         if address in ADDRESS_SEQ:
             return self.seq_register(ADDRESS_SEQ.index(address)), False
         if COUNTER_BASE <= address < COUNTER_BASE + 4 * len(COUNTER_NAMES):
-            return registers.counters[COUNTER_NAMES[(address - COUNTER_BASE) // 4]], False
+            # The read samples at the coming edge and restarts the counter there, so the counts of that
+            # edge go into the new value and no event is lost between two reads. Release 1.0 cleared a
+            # counter only on a write, and a read left it as it was.
+            name = COUNTER_NAMES[(address - COUNTER_BASE) // 4]
+            value = registers.counters[name]
+            registers.counters[name] = 0
+            return value, False
         if TRIG_MASK_BASE <= address < TRIG_MASK_BASE + 4 * TRIGGER_PINS:
             return registers.trigger_mask[(address - TRIG_MASK_BASE) // 4], False
         if COMPARATOR_BASE <= address < COMPARATOR_AREA_END:

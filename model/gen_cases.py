@@ -1689,7 +1689,10 @@ def run(s):
     if any(events[-IDLE_TAIL:]):
         raise AssertionError(f"{s.name}: events in the idle tail")
     s.model = model
-    return Result(s.name, s.lines, s.config, events, trace, read_list(s, model), dict(model.registers.counters))
+
+    # take the counters before the reads clear them
+    counters = dict(model.registers.counters)
+    return Result(s.name, s.lines, s.config, events, trace, read_list(s, model), counters)
 
 
 def check_intent(s, result):

@@ -239,5 +239,65 @@ class TraceFifoTest(unittest.TestCase):
         self.assertEqual(word.tag, 0x8 | 0xA << 4)
 
 
+class CounterReadTest(unittest.TestCase):
+    FLIT = flc.pack_flit(0x5555, 0)
+    ADDRESS = flc.COUNTER_ADDRESS["FLITS_DN"]
+
+    def clock(self, model, valid=True):
+        model.clock(flc.Pins(dn_valid=valid, dn_flit=self.FLIT))
+
+    def test_id(self):
+        print("checking the ID value")
+        self.assertEqual(flc.FlcModel().read(flc.ADDRESS_ID), (0x464C4302, False))
+
+    def test_read_restarts_counter(self):
+        print("checking that a read clears a counter and the event of its edge counts after it")
+        model = flc.FlcModel()
+        for _ in range(10):
+            self.clock(model)
+        first, error = model.read(self.ADDRESS)
+        self.assertFalse(error)
+        self.assertEqual(model.read(self.ADDRESS), (0, False))
+        self.clock(model)
+        self.assertEqual(model.read(self.ADDRESS), (1, False))
+
+        # reads at every spacing add up to the flits counted
+        reads = [first, 1]
+        for gap in (0, 1, 0, 3, 2, 0, 7):
+            for _ in range(gap):
+                self.clock(model)
+            reads.append(model.read(self.ADDRESS)[0])
+        for _ in range(8):
+            self.clock(model, valid=False)
+        reads.append(model.read(self.ADDRESS)[0])
+        self.assertEqual(sum(reads), 10 + 1 + 13)
+
+    def test_read_at_top(self):
+        print("checking a read of 0xFFFFFFFF beside an increment, and the wrap without a read")
+        model = flc.FlcModel()
+        for _ in range(8):
+            self.clock(model)
+        model.registers.counters["FLITS_DN"] = 0xFFFFFFFF
+        self.assertEqual(model.read(self.ADDRESS), (0xFFFFFFFF, False))
+        self.clock(model)
+        self.assertEqual(model.read(self.ADDRESS), (1, False))
+        model.registers.counters["FLITS_DN"] = 0xFFFFFFFF
+        self.clock(model)
+        self.clock(model)
+        self.assertEqual(model.read(self.ADDRESS), (1, False))
+
+    def test_write_still_clears(self):
+        print("checking that a write clears a counter and an error read leaves it")
+        model = flc.FlcModel()
+        for _ in range(8):
+            self.clock(model)
+        self.assertEqual(model.read(self.ADDRESS + 1), (0, True))
+        self.assertEqual(model.read(self.ADDRESS), (4, False))
+        self.clock(model)
+        self.assertFalse(model.write(self.ADDRESS, 0x1234))
+        self.clock(model)
+        self.assertEqual(model.read(self.ADDRESS), (1, False))
+
+
 if __name__ == "__main__":
     unittest.main()

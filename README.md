@@ -63,8 +63,13 @@ size. Since commit 8e69050 synthesis keeps the state machines' written
 encoding, because sign-off's RTL comparison could not match the AHB slave's
 one-hot recoding. That gives 52,286 cells and 52.8% utilization at the
 fixed outline. An RTL change after freeze needs a reason from a report, a
-review or a failing test. None has been made in `rtl/`. Release 1.1 changes `flc_regs` by a patch
-in eco/, applied to a copy, for review entry F28.
+review or a failing test. Release 1.2 makes the first one: `flc_regs`
+takes the release 1.1.1 counter rule (a read returns a counter and clears it
+in the same core_clk cycle, `ID` 0x464C4302), which review entry F28 asked
+for because counts were lost between a read and the clear that followed it.
+It is the 1.1.1 ECO's RTL patch applied as it was, with its model, bench,
+four-state bench and case changes, and the bench reads its cases from
+tests/cases/ again.
 
 ## Targets
 
