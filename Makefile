@@ -21,7 +21,7 @@ cases:
 # Model checks of the retry rules (outside CI)
 -include model/murphi/model.mk
 
-# Equivalence proofs of the surviving mutants (outside CI)
+# Counter proof, counter wrap run and mutant proofs (outside CI)
 -include formal/formal.mk
 
 # Flow stages

@@ -8,8 +8,7 @@ ECO_STAGE_SCRIPTS := $(REPORT_SCRIPTS) flow/scripts/routing.tcl $(FLC_FUNC_SDC) 
 export FLC_SCRIPTS := $(PROJECT_HOME)/flow/scripts
 export FLC_ECO_BUILD := $(ECO_BUILD)
 
-.PHONY: eco_sources eco_synth eco_golden eco_patch eco_repair eco_finish eco_views eco_scripts eco_counter_proof \
-    eco_counter_wrap eco_mutant_proof_regs signoff_eco
+.PHONY: eco_sources eco_synth eco_golden eco_patch eco_repair eco_finish eco_views eco_scripts signoff_eco
 
 eco_sources: $(ECO_SOURCES)/sources.done
 eco_synth: $(ECO_BUILD)/1_synth.v
@@ -122,43 +121,6 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb
 $(ECO_BUILD)/final.png: $(ECO_BUILD)/final.odb flow/scripts/layout_image.py
 	$(PYTHON_EXE) flow/scripts/layout_image.py --routed $(ECO_BUILD)/final.def $@ $(FLC_LEFS)
 
-# Counter reads against the events, proved on the patched flc_regs
-# The proof starts from any state, so a counter may start at 0xFFFFFFFF, and
-# the top task shows a read there followed by a checked read. The control
-# task runs the same check on the 1.0 flc_regs and must fail.
-ECO_FORMAL := $(abspath $(BUILD))/eco_formal
-eco_counter_proof: $(ECO_SOURCES)/sources.done
-	rm -rf $(ECO_FORMAL)
-	mkdir -p $(ECO_FORMAL)/control
-	cp $(ECO_SOURCES)/rtl/flc_clock_gate.sv $(ECO_SOURCES)/rtl/flc_regs.sv eco/counter_read_check.sv \
-	    eco/counter_read.sby $(ECO_FORMAL)/
-	cp rtl/flc_regs.sv $(ECO_FORMAL)/control/
-	cd $(ECO_FORMAL) && sby -f -j 3 counter_read.sby proof top control > sby.log 2>&1 \
-	    || { grep -E "summary|DONE|ERROR" sby.log; echo "counter read proof failed"; exit 1; }
-	@grep -E "summary: (engine_0.*returned|  failed assertion|  reached cover)|DONE" $(ECO_FORMAL)/sby.log
-
-# Counter reads across the wrap, simulated in a run of its own
-# No run can bring a counter near 0xFFFFFFFF through the ports, so this build
-# defines FLC_BACKDOOR and the bench preloads the counter register inside
-# dut. The sign-off bench is built without it. The clock gate model is the
-# one that tb/run.sh writes.
-ECO_WRAP := $(abspath $(BUILD))/eco_counter_wrap
-eco_counter_wrap: $(ECO_SOURCES)/sources.done
-	rm -rf $(ECO_WRAP)
-	mkdir -p $(ECO_WRAP)
-	sed -n '/^module ICGx1_ASAP7_75t_L/,/^endmodule/p' tb/run.sh > $(ECO_WRAP)/ICGx1_ASAP7_75t_L.sv
-	@echo "building flc_tb with FLC_BACKDOOR in $(ECO_WRAP)"
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --timescale 1ns/1ps -CFLAGS -O2 \
-	    +define+FLC_BACKDOOR --top-module flc_tb -Mdir $(ECO_WRAP)/obj -o flc_tb $(ECO_WRAP)/ICGx1_ASAP7_75t_L.sv \
-	    $(ECO_SOURCES)/tb/models/fakeram_256x128.sv $(ECO_SOURCES)/tb/models/fakeram7_256x32.sv \
-	    $(ECO_SOURCES)/rtl/*.sv $(ECO_SOURCES)/tb/flc_tb.sv > $(ECO_WRAP)/build.log 2>&1 \
-	    || { tail -n 40 $(ECO_WRAP)/build.log; exit 1; }
-	@echo "running counter_wrap"
-	$(ECO_WRAP)/obj/flc_tb +verilator+seed+1 +test=counter_wrap +period_ns=1 > $(ECO_WRAP)/run.log 2>&1; \
-	    grep -vE '^- |^$$' $(ECO_WRAP)/run.log; \
-	    test "$$(grep -vE '^- |^FIGURE |^$$' $(ECO_WRAP)/run.log | tail -n 1)" = "BENCH PASS" \
-	    && ! grep -q 'BENCH FAIL' $(ECO_WRAP)/run.log || { echo "counter_wrap run failed"; exit 1; }
-
 # Views and the project's own checks on the ECO's database
 # The ECO keeps the 1.0 scan database, which the area check reads, and the
 # four-state bench is the patched copy's. The clock figures must match
@@ -172,9 +134,9 @@ eco_scripts: $(ECO_BUILD)/final.gds $(ECO_BUILD)/1_synth.v
 	$(MAKE) --no-print-directory signoff_scripts FLC_BUILD=$(ECO_BUILD) \
 	    FOUR_STATE_BENCH=$(ECO_SOURCES)/tb/four_state/four_state_tb.v || status=1; \
 	echo "=== counter_proof"; \
-	if $(MAKE) --no-print-directory eco_counter_proof; then echo "=== counter_proof: pass"; else echo "=== counter_proof: FAIL"; status=1; fi; \
+	if $(MAKE) --no-print-directory counter_proof; then echo "=== counter_proof: pass"; else echo "=== counter_proof: FAIL"; status=1; fi; \
 	echo "=== counter_wrap"; \
-	if $(MAKE) --no-print-directory eco_counter_wrap; then echo "=== counter_wrap: pass"; else echo "=== counter_wrap: FAIL"; status=1; fi; \
+	if $(MAKE) --no-print-directory counter_wrap; then echo "=== counter_wrap: pass"; else echo "=== counter_wrap: FAIL"; status=1; fi; \
 	echo "=== compare_clocks"; \
 	python3 scripts/compare_clocks.py $(FLC_BUILD)/checks/clocks.rpt $(ECO_BUILD)/checks/clocks.rpt \
 	    2>&1 | tee $(ECO_BUILD)/checks/compare_clocks.log; \
@@ -191,18 +153,3 @@ signoff_eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.png $(ECO_BUILD)/1_golden
 	$(MAKE) --no-print-directory eco_scripts || status=1; \
 	tail -n 1 $(ECO_BUILD)/logs/signoff.log; \
 	exit $$status
-
-# Mutant proof of the regs survivor on the patched RTL
-# The bench leaves the same two mutants as on 1.0. The trace one is in an
-# unchanged file, so its 1.0 proof stands. The regs one is proved again
-# with the 1.0 proof's files on the patched flc_regs.
-eco_mutant_proof_regs: $(ECO_SOURCES)/sources.done
-	rm -rf $(ECO_FORMAL)_regs
-	mkdir -p $(ECO_FORMAL)_regs/mutant $(ECO_FORMAL)_regs/control
-	cp $(addprefix $(ECO_SOURCES)/rtl/,flc_clock_gate.sv flc_sync.sv flc_reset_sync.sv flc_regs.sv flc_cdc_mailbox.sv \
-	    flc_ahb_slave.sv) formal/regs_environment.v formal/regs_miter.sv formal/regs.sby $(ECO_FORMAL)_regs/
-	patch -s -o - $(ECO_SOURCES)/rtl/flc_regs.sv formal/regs_lookup_inverted.patch > $(ECO_FORMAL)_regs/mutant/flc_regs_mutant.sv
-	patch -s -o - $(ECO_SOURCES)/rtl/flc_regs.sv formal/regs_lookup_early.patch > $(ECO_FORMAL)_regs/control/flc_regs_mutant.sv
-	cd $(ECO_FORMAL)_regs && sby -f -j $(FORMAL_JOBS) regs.sby equal read_0 read_1 read_2 read_3 control_equal control_read mismatch > sby.log 2>&1 \
-	  || { grep -E "summary|DONE|ERROR" sby.log; echo "mutant proof failed: u_regs.lookup_q"; exit 1; }
-	@grep -E "summary: (successful|engine_0.*returned|  failed assertion|Elapsed clock)|DONE" $(ECO_FORMAL)_regs/sby.log

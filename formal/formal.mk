@@ -1,9 +1,65 @@
-# Mutant proofs
+# Counter proof, counter wrap run and mutant proofs
 
 FORMAL_BUILD := $(BUILD)/formal
 FORMAL_JOBS ?= $(THREADS)
 
-.PHONY: mutant_proofs mutant_proof_trace mutant_proof_regs
+.PHONY: counter_proof counter_wrap mutant_proofs mutant_proof_trace mutant_proof_regs
+
+# Counter reads against the events, proved on rtl/flc_regs.sv
+# The proof starts from any state, so a counter may start at 0xFFFFFFFF, and
+# the top task shows a read there followed by a checked read. The control
+# task runs the same check on a copy with the 1.0 rule, in which a read
+# leaves the counter as it is (formal/counters_keep_on_read.patch), and must
+# end in a counterexample.
+counter_proof:
+	@echo "counter proof: reads add up to the events"
+	rm -rf $(FORMAL_BUILD)/counter_read
+	mkdir -p $(FORMAL_BUILD)/counter_read/control
+	cp rtl/flc_clock_gate.sv rtl/flc_regs.sv formal/counter_read_check.sv formal/counter_read.sby \
+	  $(FORMAL_BUILD)/counter_read/
+	patch -s -o - rtl/flc_regs.sv formal/counters_keep_on_read.patch > $(FORMAL_BUILD)/counter_read/control/flc_regs.sv
+	cd $(FORMAL_BUILD)/counter_read && sby -f -j $(FORMAL_JOBS) counter_read.sby proof top control > sby.log 2>&1 \
+	  || { grep -E "summary|DONE|ERROR" sby.log; echo "counter proof failed"; exit 1; }
+	@grep -E "summary: (engine_0.*returned|  failed assertion|  reached cover|Elapsed clock)|DONE" \
+	  $(FORMAL_BUILD)/counter_read/sby.log
+
+# Counter reads across the wrap, simulated in a run of its own
+# No run can bring a counter near 0xFFFFFFFF through the ports, so this build
+# defines FLC_BACKDOOR and the bench preloads the counter register inside
+# dut. The sign-off bench is built without it. The clock gate model is the
+# one that tb/run.sh writes. The control builds the same bench on a copy
+# whose counters stop at 0xFFFFFFFF (formal/counters_saturate.patch), and its
+# run must fail on the reads across the wrap.
+WRAP_BUILD := $(FORMAL_BUILD)/counter_wrap
+WRAP_RTL := $(filter-out rtl/flc_regs.sv,$(wildcard rtl/*.sv))
+
+# Build the bench in $(1) with the flc_regs file $(2), then run counter_wrap
+define counter_wrap_run
+	mkdir -p $(1)
+	sed -n '/^module ICGx1_ASAP7_75t_L/,/^endmodule/p' tb/run.sh > $(1)/ICGx1_ASAP7_75t_L.sv
+	@echo "building flc_tb with FLC_BACKDOOR in $(1)"
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --timescale 1ns/1ps -CFLAGS -O2 \
+	  +define+FLC_BACKDOOR --top-module flc_tb -Mdir $(1)/obj -o flc_tb $(1)/ICGx1_ASAP7_75t_L.sv \
+	  tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv $(WRAP_RTL) $(2) tb/flc_tb.sv \
+	  > $(1)/build.log 2>&1 || { tail -n 40 $(1)/build.log; exit 1; }
+	@echo "running counter_wrap in $(1)"
+	$(1)/obj/flc_tb +verilator+seed+1 +test=counter_wrap +period_ns=1 > $(1)/run.log 2>&1 || true
+endef
+
+counter_wrap:
+	rm -rf $(WRAP_BUILD)
+	mkdir -p $(WRAP_BUILD)/control
+	patch -s -o - rtl/flc_regs.sv formal/counters_saturate.patch > $(WRAP_BUILD)/control/flc_regs.sv
+	$(call counter_wrap_run,$(WRAP_BUILD)/design,rtl/flc_regs.sv)
+	@grep -vE '^- |^$$' $(WRAP_BUILD)/design/run.log
+	@test "$$(grep -vE '^- |^FIGURE |^$$' $(WRAP_BUILD)/design/run.log | tail -n 1)" = "BENCH PASS" \
+	  && ! grep -q 'BENCH FAIL' $(WRAP_BUILD)/design/run.log || { echo "counter_wrap run failed"; exit 1; }
+	$(call counter_wrap_run,$(WRAP_BUILD)/control,$(WRAP_BUILD)/control/flc_regs.sv)
+	@grep -E '^ERROR' $(WRAP_BUILD)/control/run.log | head -n 5
+	@grep -q 'BENCH FAIL' $(WRAP_BUILD)/control/run.log \
+	  && grep -qE '^ERROR \[counter_wrap\].*(add up to|has not wrapped|no read sampled)' $(WRAP_BUILD)/control/run.log \
+	  || { echo "counter_wrap control was not refuted"; exit 1; }
+	@echo "counter_wrap: design passed, saturating control refuted"
 
 # Prove both survivors of the mutant check
 # Each mutant is a patch in formal/ that make applies to a copy of the RTL
