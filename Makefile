@@ -27,6 +27,3 @@ cases:
 # Flow stages
 -include flow/flow.mk
 -include flow/signoff.mk
-
-# Release 1.1, an ECO on the 1.0 database
--include eco/eco.mk

@@ -44,19 +44,23 @@ power_sources: $(FLC_BUILD)/4_pdn.odb
 $(FLC_BUILD)/flc.sources.toml: $(FLC_BUILD)/4_pdn.odb scripts/power_sources.tcl
 	scripts/power_sources.tcl $< $@
 
-# Full sign-off of both releases: 1.0 to GDS, its views, the signoff
-# command in both modes at every corner and the project's own scripts, then
-# the same for the 1.1 ECO on that database. The ECO's stages run beside the
-# 1.0 sign-off, since they need only its final database. Every part runs,
-# and the target fails if any fails. SIGNOFF_ARGS=--record renews
-# runs/signoff.csv.
+# Full sign-off: the flow to GDS, the views, the signoff command in both
+# modes at every corner and the project's own scripts, then the counter
+# proof, the counter wrap run and the mutant proofs, which need no database.
+# Every part runs, and the target fails if any fails. SIGNOFF_ARGS=--record
+# renews runs/signoff.csv.
 SIGNOFF_OUT ?= $(BUILD)/signoff/flc
+SIGNOFF_PROOFS := counter_proof counter_wrap mutant_proofs
 .PHONY: signoff signoff_flc
 signoff:
-	$(MAKE) --no-print-directory $(FLC_BUILD)/final.gds $(FLC_BUILD)/final.png $(FLC_BUILD)/flc.sources.toml
 	@status=0; \
-	$(MAKE) --no-print-directory -j 2 signoff_flc eco_finish eco_synth || status=1; \
-	$(MAKE) --no-print-directory signoff_eco || status=1; \
+	$(MAKE) --no-print-directory signoff_flc || status=1; \
+	mkdir -p $(CHECKS); \
+	for proof in $(SIGNOFF_PROOFS); do \
+	    echo "=== $$proof"; \
+	    $(MAKE) --no-print-directory $$proof 2>&1 | tee $(CHECKS)/$$proof.log; \
+	    if [ $${PIPESTATUS[0]} = 0 ]; then echo "=== $$proof: pass"; else echo "=== $$proof: FAIL"; status=1; fi; \
+	done; \
 	exit $$status
 
 signoff_flc: $(FLC_BUILD)/final.gds $(FLC_BUILD)/final.png $(FLC_BUILD)/flc.sources.toml

@@ -1,155 +1,0 @@
-# Release 1.1: counters that clear on a read, as an ECO on the 1.0 database
-
-ECO_BUILD := $(abspath $(BUILD))/flc_eco
-ECO_SOURCES := $(abspath $(BUILD))/eco
-ECO_ORFS := $(abspath $(BUILD))/eco_orfs
-ECO_PATCHES := eco/rtl.patch eco/model.patch eco/tb.patch eco/cases.patch eco/four_state.patch
-ECO_STAGE_SCRIPTS := $(REPORT_SCRIPTS) flow/scripts/routing.tcl $(FLC_FUNC_SDC) $(FLC_SHIFT_SDC)
-export FLC_SCRIPTS := $(PROJECT_HOME)/flow/scripts
-export FLC_ECO_BUILD := $(ECO_BUILD)
-
-.PHONY: eco_sources eco_synth eco_golden eco_patch eco_repair eco_finish eco_views eco_scripts signoff_eco
-
-eco_sources: $(ECO_SOURCES)/sources.done
-eco_synth: $(ECO_BUILD)/1_synth.v
-eco_golden: $(ECO_BUILD)/1_golden.v
-eco_patch: $(ECO_BUILD)/11_patch.odb
-eco_repair: $(ECO_BUILD)/13_shift.odb
-eco_finish: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.png
-
-# Patched copy of the RTL, model, bench and cases
-# eco/design.json names the files of this copy.
-$(ECO_SOURCES)/sources.stamp: FORCE
-	$(call content_stamp,rtl/*.sv tb/*.sv tb/models/*.sv model/*.py tests/cases/* $(ECO_PATCHES),)
-
-$(ECO_SOURCES)/sources.done: $(ECO_SOURCES)/sources.stamp
-	rm -rf $(ECO_SOURCES)/rtl $(ECO_SOURCES)/tb $(ECO_SOURCES)/model $(ECO_SOURCES)/tests
-	cp -r rtl tb model tests $(ECO_SOURCES)/
-	for patch in $(ECO_PATCHES); do \
-	    patch -d $(ECO_SOURCES) -p1 --forward --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	touch $@
-
-# Synthesis of the patched RTL, for the equivalence checks
-$(ECO_BUILD)/synth.stamp: $(ECO_SOURCES)/sources.done FORCE
-	$(call content_stamp,$(ECO_SOURCES)/rtl/*.sv,$(SYNTH_SETTINGS))
-
-$(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/synth.stamp
-	@mkdir -p $(ECO_BUILD)/logs
-	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(PROJECT_HOME)/flow/config.mk \
-	    WORK_HOME=$(ECO_ORFS) NUM_CORES=$(THREADS) DONT_USE_CELLS="$(FLC_DONT_USE)" \
-	    RTL_FILES="$$(ls $(ECO_SOURCES)/rtl/*.sv | tr '\n' ' ')" \
-	    clean_synth synth > $(ECO_BUILD)/logs/synth.log 2>&1; status=$$?; \
-	echo "elapsed_seconds $$(( $$(date +%s) - start ))" >> $(ECO_BUILD)/logs/synth.log; \
-	tail -n 5 $(ECO_BUILD)/logs/synth.log; test $$status = 0
-	cp $(ECO_ORFS)/results/asap7/flc/base/1_2_yosys.v $@
-	cp $(ECO_ORFS)/reports/asap7/flc/base/synth_stat.txt $(ECO_BUILD)/synth_stat.txt
-
-# Golden netlist for the equivalence check
-# The 1.0 synthesis with the changed registers' cones from the synthesis of
-# the patched RTL. A flat synthesis of the patched RTL maps the unchanged
-# CRC logic into other XOR trees than 1.0's, which the check cannot decide.
-ECO_REGISTERS := 'u_regs.g_counter[*].counter_q[*]' 'u_regs.local_data_q[0]' 'u_regs.local_data_q[1]'
-
-$(ECO_BUILD)/1_golden.v: $(ECO_BUILD)/1_synth.v $(FLC_BUILD)/1_synth.v eco/golden.py
-	python3 eco/golden.py --base $(FLC_BUILD)/1_synth.v --patched $(ECO_BUILD)/1_synth.v \
-	    --registers $(ECO_REGISTERS) --liberty $(FLC_SS_LIBS) --output $@.new
-	mv $@.new $@
-
-# Run one ECO stage with its log and elapsed time, then check the shift
-# constraints against its database
-define eco_stage
-	@mkdir -p $(ECO_BUILD)/logs
-	@start=$$(date +%s); \
-	$(OPENROAD_RUN) $(1) > $(ECO_BUILD)/logs/$(2).log 2>&1 \
-	    && FLC_STAGE_DATABASE=$@ $(OPENROAD_RUN) flow/scripts/check_shift.tcl >> $(ECO_BUILD)/logs/$(2).log 2>&1; \
-	status=$$?; \
-	echo "elapsed_seconds $$(( $$(date +%s) - start ))" >> $(ECO_BUILD)/logs/$(2).log; \
-	tail -n 25 $(ECO_BUILD)/logs/$(2).log; \
-	if [ $$status != 0 ]; then rm -f $@; exit $$status; fi
-endef
-
-# Logic change on the 1.0 final database
-$(ECO_BUILD)/patch.stamp: $(FLC_BUILD)/final.odb FORCE
-	$(call content_stamp,$(FLC_BUILD)/final.odb $(FLC_BUILD)/final.spef eco/patch.tcl $(ECO_STAGE_SCRIPTS),$(CTS_SETTINGS))
-
-$(ECO_BUILD)/11_patch.odb: export FLC_ECO_START = $(FLC_BUILD)/final
-$(ECO_BUILD)/11_patch.odb: $(ECO_BUILD)/patch.stamp
-	$(call eco_stage,eco/patch.tcl,patch)
-
-# Timing repair in functional mode, then hold repair in shift mode
-$(ECO_BUILD)/repair.stamp: $(ECO_BUILD)/11_patch.odb FORCE
-	$(call content_stamp,$< eco/repair.tcl $(ECO_STAGE_SCRIPTS),$(CTS_SETTINGS))
-
-$(ECO_BUILD)/12_func.odb: export FLC_ECO_MODE = func
-$(ECO_BUILD)/12_func.odb: $(ECO_BUILD)/repair.stamp
-	$(call eco_stage,eco/repair.tcl,func)
-
-$(ECO_BUILD)/13_shift.odb: export FLC_ECO_MODE = shift
-$(ECO_BUILD)/13_shift.odb: $(ECO_BUILD)/12_func.odb
-	$(call eco_stage,eco/repair.tcl,shift)
-
-# Fill, supply check, DEF and GDS with the 1.0 finishing stage
-# finish.tcl reads 10_eco.odb and its violation count from FLC_BUILD.
-$(ECO_BUILD)/finish.stamp: $(ECO_BUILD)/13_shift.odb FORCE
-	$(call content_stamp,$< flow/scripts/finish.tcl flow/scripts/report_shift.tcl $(ECO_STAGE_SCRIPTS),THREADS=$(THREADS) $(FLC_FILL_CELLS) $(FLC_GDS_FILES))
-
-$(ECO_BUILD)/final.odb: $(ECO_BUILD)/finish.stamp
-	cp $(ECO_BUILD)/13_shift.odb $(ECO_BUILD)/10_eco.odb
-	cp $(ECO_BUILD)/13_shift_drc_count.txt $(ECO_BUILD)/10_eco_drc_count.txt
-	@start=$$(date +%s); \
-	FLC_BUILD=$(ECO_BUILD) $(OPENROAD_RUN) flow/scripts/finish.tcl > $(ECO_BUILD)/logs/finish.log 2>&1; status=$$?; \
-	echo "elapsed_seconds $$(( $$(date +%s) - start ))" >> $(ECO_BUILD)/logs/finish.log; \
-	tail -n 25 $(ECO_BUILD)/logs/finish.log; test $$status = 0
-	FLC_BUILD=$(ECO_BUILD) $(OPENROAD_RUN) flow/scripts/report_shift.tcl > $(ECO_BUILD)/logs/finish_shift.log 2>&1 \
-	    || { tail -n 20 $(ECO_BUILD)/logs/finish_shift.log; rm -f $@; exit 1; }
-	grep '^shift:' $(ECO_BUILD)/logs/finish_shift.log
-
-$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_HOME)/KLayout/asap7.lyt \
-	    --output $(ECO_BUILD)/klayout.lyt --reference-dir $(ECO_BUILD) --lef-files $(FLC_LEFS)
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=flc_top -rd in_def=$(ECO_BUILD)/final.def \
-	    -rd in_files="$(FLC_GDS_FILES)" -rd seal_file="" -rd out_file=$(ECO_BUILD)/final.new.gds \
-	    -rd tech_file=$(ECO_BUILD)/klayout.lyt -rd layer_map="" \
-	    -r $(FLOW_HOME)/util/def2stream.py > $(ECO_BUILD)/logs/gds.log 2>&1 \
-	    || { tail -n 20 $(ECO_BUILD)/logs/gds.log; exit 1; }
-	tail -n 5 $(ECO_BUILD)/logs/gds.log
-	! grep -m 5 'Macro not found in LEF\|Cannot determine routing layers' $(ECO_BUILD)/logs/gds.log
-	mv $(ECO_BUILD)/final.new.gds $@
-
-$(ECO_BUILD)/final.png: $(ECO_BUILD)/final.odb flow/scripts/layout_image.py
-	$(PYTHON_EXE) flow/scripts/layout_image.py --routed $(ECO_BUILD)/final.def $@ $(FLC_LEFS)
-
-# Views and the project's own checks on the ECO's database
-# The ECO keeps the 1.0 scan database, which the area check reads, and the
-# four-state bench is the patched copy's. The clock figures must match
-# those of 1.0 within 1 ps.
-eco_views: $(ECO_BUILD)/final.gds
-	$(MAKE) --no-print-directory views FLC_BUILD=$(ECO_BUILD)
-
-eco_scripts: $(ECO_BUILD)/final.gds $(ECO_BUILD)/1_synth.v
-	ln -sf $(FLC_BUILD)/3_scan.odb $(ECO_BUILD)/3_scan.odb
-	@status=0; \
-	$(MAKE) --no-print-directory signoff_scripts FLC_BUILD=$(ECO_BUILD) \
-	    FOUR_STATE_BENCH=$(ECO_SOURCES)/tb/four_state/four_state_tb.v || status=1; \
-	echo "=== counter_proof"; \
-	if $(MAKE) --no-print-directory counter_proof; then echo "=== counter_proof: pass"; else echo "=== counter_proof: FAIL"; status=1; fi; \
-	echo "=== counter_wrap"; \
-	if $(MAKE) --no-print-directory counter_wrap; then echo "=== counter_wrap: pass"; else echo "=== counter_wrap: FAIL"; status=1; fi; \
-	echo "=== compare_clocks"; \
-	python3 scripts/compare_clocks.py $(FLC_BUILD)/checks/clocks.rpt $(ECO_BUILD)/checks/clocks.rpt \
-	    2>&1 | tee $(ECO_BUILD)/checks/compare_clocks.log; \
-	if [ $${PIPESTATUS[0]} = 0 ]; then echo "=== compare_clocks: pass"; else echo "=== compare_clocks: FAIL"; status=1; fi; \
-	exit $$status
-
-# Sign-off of release 1.1
-ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/flc_eco
-signoff_eco: $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.png $(ECO_BUILD)/1_golden.v $(FLC_BUILD)/flc.sources.toml
-	$(MAKE) --no-print-directory eco_views
-	@status=0; \
-	signoff run signoff/flc_eco.toml --out $(ECO_SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(ECO_BUILD)/logs/signoff.log; \
-	test $${PIPESTATUS[0]} = 0 || status=1; \
-	$(MAKE) --no-print-directory eco_scripts || status=1; \
-	tail -n 1 $(ECO_BUILD)/logs/signoff.log; \
-	exit $$status

@@ -1,60 +1,0 @@
---- a/rtl/flc_regs.sv
-+++ b/rtl/flc_regs.sv
-@@ -49,7 +49,7 @@
-   input  logic [3:0]                  trace_dropped
- );
- 
--  localparam logic [31:0] BLOCK_ID = 32'h464C_4301;
-+  localparam logic [31:0] BLOCK_ID = 32'h464C_4302;
-   localparam int COUNTERS = 13;
-   localparam int COUNTER_WORD = 8;
-   localparam int TRIG_WORD = 32;
-@@ -69,6 +69,7 @@
-   logic                       local_mapped;
-   logic                       comparator_mapped;
-   logic                       write_access;
-+  logic                       read_access;
- 
-   logic [31:0]                local_words [64];
-   logic [31:0]                comparator_words [COMPARATOR_SLOTS * 16];
-@@ -76,6 +77,7 @@
-   logic                       ctrl_write;
-   logic [3:0]                 trig_write;
-   logic [COUNTERS-1:0]        counter_clear;
-+  logic [COUNTERS-1:0]        counter_read;
-   logic [3:0]                 counter_step [COUNTERS];
-   logic [31:0]                counter_words [COUNTERS];
- 
-@@ -102,6 +104,7 @@
-   assign local_mapped = local_region && LOCAL_PRESENT[local_word];
-   assign comparator_mapped = comparator_region && (comparator_word <= 4'd8);
-   assign write_access = access && write;
-+  assign read_access = access && !write;
- 
-   // Decode the writes
-   assign ctrl_write = write_access && local_region && (local_word == 6'd1);
-@@ -111,6 +114,15 @@
-   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter_clear
-     assign counter_clear[i] = write_access && local_region && (local_word == 6'(COUNTER_WORD + i));
-   end
-+
-+  // Decode the counter reads
-+  // A read takes the counter's value into local_data_q at the edge that ends
-+  // the access pulse, and the counter restarts from that cycle's step at the
-+  // same edge, so that no event is lost between the read and a clear.
-+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter_read
-+    assign counter_read[i] = read_access && local_region && (local_word == 6'(COUNTER_WORD + i));
-+  end
-+
-   for (genvar c = 0; c < COMPARATORS; c++) begin : g_cfg_write
-     for (genvar w = 0; w < 9; w++) begin : g_word
-       assign cfg_write[9*c+w] = write_access
-@@ -171,6 +183,8 @@
-     always_ff @(posedge clk) begin
-       if (rst || counter_clear[i]) begin
-         counter_q <= 32'h0;
-+      end else if (counter_read[i]) begin
-+        counter_q <= {28'h0, counter_step[i]};
-       end else begin
-         counter_q <= counter_q + {28'h0, counter_step[i]};
-       end
