@@ -16,6 +16,21 @@ release           commit    tag       sign-off
 1.0               b00e2b6   v1.0      SIGNOFF PASS flc
 ================  ========  ========  ==========================================================
 
+Rebuilding a release
+--------------------
+
+You rebuild a release from its own commit. Clone the repository into a
+fresh folder, check out the commit, and run ``make signoff THREADS=8`` there
+with an empty ``build/``. Commit b00e2b6 builds and signs off 1.0. Commit
+fb94625 builds 1.0 and then 1.1.1 on the 1.0 final database, and it holds
+the ECO of 1.1.1 in eco/ (the patches, the ECO stages and the golden netlist
+script) with its configuration ``signoff/flc_eco.toml``.
+
+The main line carries no eco/, because the 1.1.1 function is part of the
+source from release 1.2 on. Its counter proof, its ``counter_wrap`` run and
+the proof of the surviving ``flc_regs`` mutant run on the source as ``make
+counter_proof``, ``make counter_wrap`` and ``make mutant_proofs``.
+
 Release 1.1.1
 -------------
 
@@ -27,11 +42,12 @@ and Requests that meet) give the rules, with what 1.0 does, and review
 entry F28 gives the finding. A read now clears, so a debugger's memory view
 or a register dump of the counters clears them.
 
-``make signoff`` builds 1.0, then builds 1.1.1 from the 1.0 final database
-with ``eco/patch.tcl`` and ``eco/repair.tcl`` and signs it off with
-``signoff/flc_eco.toml``. The RTL, model, bench and cases are patches in
-eco/, applied to a copy under ``build/eco/``. The views come from ``make
-eco_views`` into ``build/flc_eco/views/``, with the same files as 1.0's.
+At commit fb94625, ``make signoff`` builds 1.0, then builds 1.1.1 from the
+1.0 final database with ``eco/patch.tcl`` and ``eco/repair.tcl`` and signs
+it off with ``signoff/flc_eco.toml``. The RTL, model, bench and cases are
+patches in eco/, applied to a copy under ``build/eco/``. The views come
+from ``make eco_views`` into ``build/flc_eco/views/``, with the same files
+as 1.0's.
 
 1.1.1 differs from the candidate in three ways (runs/release_1_1_1.rst).
 The equivalence check compares the ECO netlist with the 1.0 synthesis in

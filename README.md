@@ -104,9 +104,9 @@ whose 1.0 part repeated the 1.0 figures.
 | scan shift | every chain flushes | 16 chains, 10,659 flops | 16 chains flush | scripts/scan_shift.sh |
 | four-state reset | no unknown control output | pass | pass with the 1.1.1 bench | scripts/four_state.sh |
 | coverage | 90% of lines and branches | 99.0% lines, 98.2% branches | 99.0% lines, 98.2% branches | signoff `coverage` |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; both survivors proved equivalent | 29 of 30, 19 of 20; the regs survivor proved again | signoff `mutants`, `make mutant_proofs`, `make eco_mutant_proof_regs` |
-| counter reads | reads add up to the events, also from 0xFFFFFFFF | - | proved (abc pdr), the 1.0 control refuted | `make eco_counter_proof` |
-| counter wrap | preloaded reads across 0xFFFFFFFF match the model | - | pass for `FLITS_DN` and `CRC_ERR_DN` | `make eco_counter_wrap` |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; both survivors proved equivalent | 29 of 30, 19 of 20; the regs survivor proved again | signoff `mutants`, `make mutant_proofs` |
+| counter reads | reads add up to the events, also from 0xFFFFFFFF | - | proved (abc pdr), the 1.0 control refuted | `make counter_proof` |
+| counter wrap | preloaded reads across 0xFFFFFFFF match the model | - | pass for `FLITS_DN` and `CRC_ERR_DN` | `make counter_wrap` |
 | static IR drop | at most 2% per rail | 1.36% on VDD, 1.37% on VSS at 96.4 mW | 1.36% on VDD, 1.37% on VSS at 96.4 mW | signoff `ir`, doc/power_grid.rst |
 | power | (no limit) | 96.4 mW at SS on the workload, macros at 35 mW as stated | 96.4 mW at SS on the workload | signoff `power` |
 
@@ -134,10 +134,10 @@ Open:
 
 - The bench cannot bring a counter to 0xFFFFFFFF (2^32 events would take
   over an hour of simulation). The `counter_wrap` run (`make
-  eco_counter_wrap`) simulates the read there with `FLITS_DN` and
+  counter_wrap`) simulates the read there with `FLITS_DN` and
   `CRC_ERR_DN` preloaded by a back-door write, outside the sign-off bench
-  and gate simulation, and `make eco_counter_proof` proves every counter's
-  reads from any start state on the patched flc_regs.
+  and gate simulation, and `make counter_proof` proves every counter's
+  reads from any start state on rtl/flc_regs.sv.
 - `rtl` still leaves the four CRC check registers, among 45 compare
   points, on 64 random runs of 20,000 cycles against the patched RTL, as it
   does for 1.0 (41 points). `equiv` proves them against the golden.
@@ -175,9 +175,8 @@ ports by `make mutant_proofs` (2 min 11 s at 4 threads, both proofs passed
 and every control refuted), in functional mode with 2 to 3 core_clk cycles
 per hclk cycle, from the first release of both resets. Sign-off's mutant
 check still counts them as survivors. The 1.1 bench leaves the same two.
-`make eco_mutant_proof_regs` proves the regs one again on the patched
-flc_regs (about 2 minutes at 4 threads, the controls refuted), and the
-trace one is in a file that 1.1 does not change.
+`make mutant_proofs` runs on the folded flc_regs of release 1.2 (1 min
+52 s at 4 threads, both proofs passed and every control refuted).
 
 The Murphi models of the retry rules are run by `make model` outside CI.
 
@@ -202,13 +201,8 @@ project's sign-off), OpenROAD and OpenSTA, OpenROAD-flow-scripts in
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, generated cases up to date, `signoff run --only lock,design,bench,mutants,coverage`, the 1.1 copy's model tests and `signoff run signoff/flc_eco.toml --only lock,design,bench`, the flow through detailed placement, `signoff run --early` on the placed database, and the floorplan and scan check |
-| `make signoff` | both releases: the whole 1.0 flow to GDS, its hand-off views, `signoff run signoff/flc.toml` (every check, both modes, SS, TT and FF) and the project's own scripts, then the 1.1.1 ECO on the 1.0 final database with its views, `signoff run signoff/flc_eco.toml` and the same scripts; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
-| `make eco_sources` | copies rtl/, tb/, model/ and tests/ to `build/eco/` and applies the patches in eco/ there |
-| `make eco_synth`, `make eco_golden`, `make eco_patch`, `make eco_repair`, `make eco_finish` | the 1.1.1 stages into `build/flc_eco/`: synthesis of the patched RTL, the golden netlist for the equivalence check (eco/golden.py), the logic change on the 1.0 final database, repair in both modes, fill and GDS |
-| `make eco_views`, `make eco_scripts` | the views and the project's own checks on the 1.1.1 database, with the clock comparison against 1.0, the counter read proof and the `counter_wrap` run |
-| `make eco_mutant_proof_regs` | the regs survivor's proof on the patched RTL |
-| `make eco_counter_wrap` | the `counter_wrap` run of the patched bench, built with `FLC_BACKDOOR` |
+| `make ci` | the test command: model tests, generated cases up to date, `signoff run --only lock,design,bench,mutants,coverage`, the flow through detailed placement, `signoff run --early` on the placed database, and the floorplan and scan check |
+| `make signoff` | the whole flow to GDS, the hand-off views, `signoff run signoff/flc.toml` (every check, both modes, SS, TT and FF) and the project's own scripts, then `make counter_proof`, `make counter_wrap` and `make mutant_proofs`, each reported as pass or FAIL; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make place` | synthesis and the flow stages through detailed placement into `build/flc/` |
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets |
 | `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the stages after placement, each saving its database in `build/flc/`; `eco` runs both ECO rounds |
@@ -217,7 +211,9 @@ project's sign-off), OpenROAD and OpenSTA, OpenROAD-flow-scripts in
 | `make power_sources` | regenerates signoff/flc.sources.toml, the supply feed points at the chip's M8 crossings, from the power grid |
 | `make cases` | regenerates tests/cases from the reference model |
 | `make model` | runs the two Murphi models |
-| `make mutant_proofs` | proves the two surviving mutants equivalent to the design at the ports, with sby |
+| `make counter_proof` | proves with sby that the reads of every counter add up to its events, also from 0xFFFFFFFF, and refutes a copy of flc_regs in which a read leaves the counter |
+| `make counter_wrap` | builds the bench with `FLC_BACKDOOR` and runs `counter_wrap`, which reads `FLITS_DN` and `CRC_ERR_DN` across 0xFFFFFFFF from a back-door preload, then shows that the run fails on a copy whose counters stop at 0xFFFFFFFF |
+| `make mutant_proofs` | proves the two surviving mutants equivalent to the design at the ports, with sby, and refutes their controls |
 | `bash tb/run.sh [RUN...]` | builds the bench with Verilator and runs it outside sign-off |
 
 `build/` holds every result and is rebuilt from the committed files.
@@ -230,8 +226,7 @@ project's sign-off), OpenROAD and OpenSTA, OpenROAD-flow-scripts in
 | tb/ | testbench and the macro models that write the word as given |
 | model/ | Python reference model, case generator, Murphi models |
 | tests/cases/ | directed cases generated by model/gen_cases.py |
-| formal/ | mutant equivalence proofs (sby) and their patches |
-| eco/ | release 1.1.1: the RTL, model, bench and case patches, the copy's design.json, the ECO stages, the golden netlist script and the counter read proof |
+| formal/ | counter read proof and mutant equivalence proofs (sby), the counter wrap run, and the patches of their mutants and controls |
 | constraints/ | func.sdc and shift.sdc |
 | flow/ | synthesis settings and the Tcl stages |
 | signoff/ | sign-off configuration and the specification's limits |
