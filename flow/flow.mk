@@ -58,7 +58,7 @@ place: $(FLC_BUILD)/6_place.odb $(FLC_BUILD)/6_place.png
 cts: $(FLC_BUILD)/7_cts.odb
 grt: $(FLC_BUILD)/8_grt.odb
 route: $(FLC_BUILD)/9_route.odb
-eco: $(FLC_BUILD)/10_eco.odb
+eco: $(FLC_BUILD)/10_eco_shift.odb
 finish: $(FLC_BUILD)/final.gds $(FLC_BUILD)/final.png
 
 # Synthesis
@@ -154,13 +154,20 @@ $(FLC_BUILD)/10_eco.odb: export FLC_ECO_ROUND = 2
 $(FLC_BUILD)/10_eco.odb: $(FLC_BUILD)/10_eco_1.odb
 	$(call run_stage,flow/scripts/eco.tcl,eco)
 
+# Hold repair in shift mode, to the same floor as in functional mode
+$(FLC_BUILD)/eco_shift.stamp: $(FLC_BUILD)/10_eco.odb FORCE
+	$(call content_stamp,$< $(FLC_BUILD)/10_eco.spef $(FLC_BUILD)/10_eco_setup.txt flow/scripts/eco_shift.tcl flow/scripts/routing.tcl $(REPORT_SCRIPTS) $(FLC_FUNC_SDC) $(FLC_SHIFT_SDC),$(CTS_SETTINGS))
+
+$(FLC_BUILD)/10_eco_shift.odb: $(FLC_BUILD)/eco_shift.stamp
+	$(call run_stage,flow/scripts/eco_shift.tcl,eco_shift)
+
 # Fill, supply check, DEF and GDS
 # KLayout reads the LEF files named in its technology file relative to the
 # DEF's folder, so the technology file is written into that folder. From
 # anywhere else the GDS loses its vias, with warnings only.
 FLC_GDS_FILES := $(PLATFORM_HOME)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_HOME)/gds/asap7sc7p5t_28_SL_220121a.gds
 
-$(FLC_BUILD)/finish.stamp: $(FLC_BUILD)/10_eco.odb FORCE
+$(FLC_BUILD)/finish.stamp: $(FLC_BUILD)/10_eco_shift.odb FORCE
 	$(call content_stamp,$< flow/scripts/finish.tcl flow/scripts/report_shift.tcl $(REPORT_SCRIPTS) $(FLC_FUNC_SDC) $(FLC_SHIFT_SDC),THREADS=$(THREADS) $(FLC_FILL_CELLS) $(FLC_GDS_FILES))
 
 $(FLC_BUILD)/final.odb: $(FLC_BUILD)/finish.stamp
@@ -187,7 +194,7 @@ $(FLC_BUILD)/final.png: $(FLC_BUILD)/final.odb flow/scripts/layout_image.py
 # Figures of the stages that have run, with their elapsed time
 .PHONY: figures
 figures:
-	@for stage in cts grt route eco_1 eco finish; do \
+	@for stage in cts grt route eco_1 eco eco_shift finish; do \
 	    log=$(FLC_BUILD)/logs/$$stage.log; \
 	    test -f $$log || continue; \
 	    echo "$$(grep '^figures:' $$log | tail -n 1 | cut -d' ' -f2-) $$(grep '^elapsed_seconds' $$log | tail -n 1)"; \

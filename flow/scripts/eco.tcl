@@ -337,6 +337,19 @@ finish_stage $result.odb
 # Report with the routed wires extracted
 extract_routed $result.spef
 write_schedule ${result}_schedule.rpt
+
+# List the nets with little setup slack for the shift round
+set names [open ${result}_setup.txt w]
+foreach net [get_nets *] {
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "INF" && $slack < 100.0} {
+            puts $names [[sta::sta_to_db_net $net] getName]
+            break
+        }
+    }
+}
+close $names
 report_design_area
 report_figures eco_$round drc_count $violations
 report_paths

@@ -3,11 +3,11 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] report.tcl]
 set ::clock_tree_built 1
-load_stage $::env(FLC_BUILD)/10_eco.odb
+load_stage $::env(FLC_BUILD)/10_eco_shift.odb
 set block [ord::get_db_block]
 
 # Read the violation count of the last detailed route
-set count_file $::env(FLC_BUILD)/10_eco_drc_count.txt
+set count_file $::env(FLC_BUILD)/10_eco_shift_drc_count.txt
 if {[catch {string trim [exec cat $count_file]} violations] || ![string is integer -strict $violations]} {
     error "no violation count in $count_file"
 }
