@@ -10,6 +10,7 @@ set max_hold_share 10.0
 set max_slvt_share 28.0
 set floorplan_utilization 53.0
 set utilization_tolerance 1.0
+set max_flit_holds 500
 
 # The resizer names every buffer that hold repair inserts hold<N>, so hold
 # buffers are found by that name and must be buffers or delay cells.
@@ -75,8 +76,8 @@ if {$floorplan eq ""} {
 # Utilization at the floorplan, with the scan flops in
 lassign [areas [load $floorplan]] cells floorplan_cell_area macro_area core_area
 set utilization [expr {100.0 * ($floorplan_cell_area + $macro_area) / $core_area}]
-check "floorplan utilization" [expr {abs($utilization - $floorplan_utilization) <= $utilization_tolerance}] \
-    [format "%.2f%% (%.0f um2 of cells, %.0f um2 of macros, core %.0f um2), target %.0f +-%.0f" \
+check "floorplan utilization" [expr {$utilization <= $floorplan_utilization && $utilization >= $floorplan_utilization - $utilization_tolerance}] \
+    [format "%.2f%% (%.0f um2 of cells, %.0f um2 of macros, core %.0f um2), target %.0f, at most %.0f below it" \
         $utilization $floorplan_cell_area $macro_area $core_area $floorplan_utilization $utilization_tolerance]
 
 # Utilization of the layout
@@ -225,6 +226,12 @@ foreach item $cells {
     } elseif {[[$end getMTerm] getName] eq "SI"} {
         set same [expr {[clock_net [$source getInst]] eq [clock_net [$end getInst]]}]
         set class [expr {$same ? "chain link within one leaf" : "chain link between leaves"}]
+    } elseif {[regexp {^u_(dn|up)_crc_check\.flit_q} [plain [[$end getInst] getName]]]} {
+        set class "flit copy, crc_check"
+    } elseif {[regexp {^u_(dn|up)_shadow_buffer\.port_(slots|crc)_q} [plain [[$end getInst] getName]]]} {
+        set class "flit copy, shadow port"
+    } elseif {[regexp {^u_(dn|up)_shadow_buffer\.operand_(slots|crc)_q} [plain [[$end getInst] getName]]]} {
+        set class "flit copy, operand"
     } else {
         set class "functional, [unit_of [[$end getInst] getName]]"
     }
@@ -237,6 +244,16 @@ foreach class [lsort [dict keys $classes]] {
     lassign [dict get $classes $class] count class_area
     puts [format "  %-40s %6d  %7.1f um2  %5.2f%% of logic cells" $class $count $class_area [expr {100.0 * $class_area / $cell_area}]]
 }
+
+# Hold buffers on the flit inputs and on the straight copies behind them
+set flit_holds 0
+dict for {class figures} $classes {
+    if {$class eq "input port, flit" || [string match "flit copy, *" $class]} {
+        incr flit_holds [lindex $figures 0]
+    }
+}
+check "flit hold buffers" [expr {$flit_holds <= $max_flit_holds}] \
+    [format "%d on the flit inputs and the flit copies behind them, at most %d" $flit_holds $max_flit_holds]
 
 # SLVT share of the logic cells
 set flavours {}
