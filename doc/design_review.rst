@@ -237,6 +237,48 @@ F28  In release 1.0 firmware reads a counter     serious   Release 1.1: a read c
      generator takes as read to clear, so its                                                          ``ID``; signoff ``gatesim`` on the
      model mispredicted all 13. A read of                                                              ECO netlist; ``counter_wrap`` across
      ``FLITS_DN`` and its clearing write in                                                            0xFFFFFFFF; ``make
-     traffic lose the flits of 21                                                                      eco_counter_proof``
+     traffic lose the flits of 21                                                                      counter_proof``
      core_clk cycles on the bench.
+===  ==========================================  ========  ==========================================  =====================================
+
+Release 1.2 review
+------------------
+
+The plan of release 1.2 (the 1.1 function in the source, the flit input
+hold at its cause, a shift hold floor and a spare-cell pool) was read once
+against the plan and the released design's documents, for faults of all
+three kinds.
+
+===  ==========================================  ========  ==========================================  =====================================
+id   failing case                                severity  fix                                         covered by
+===  ==========================================  ========  ==========================================  =====================================
+D1   Moving the flit copy of the CRC register    serious   The shadow-port and operand registers are   what-if table at FF on both sides of
+     into ``ingress_early`` does not end in                named as the next straight copies, their    each candidate group
+     logic. The copy feeds the shadow-port                 hold at FF is read in the what-if, and      (runs/release_1_2.rst); hold buffers
+     register and then the operand register                their buffers count in the target.          by class on the final database
+     without logic, about 1,060 bits beside it,                                                        (scripts/check_area.tcl, classes
+     so the inputs' lead moves into those                                                              ``flit copy``)
+     copies and their buffers alone would be
+     twice the target of 500.
+D2   "At most one buffer per input" allows       serious   The offset is set so that an input needs    ``ingress_early`` offsets at SS and
+     1,106 buffers against a target of 500,                no more than the least buffering at FF      FF from the final database, held to
+     and a 20 ps allowance lets the group sit              with the group at the late edge of a        10 ps (scripts/check_clocks.tcl);
+     late enough at the far ends of the west               10 ps allowance.                            hold buffers on the flit inputs by
+     strip to cost one more buffer an input.                                                           class
+D3   The port budgets count from the mean        serious   The what-if takes the input buffers out,    what-if table with the mean and the
+     arrival, which moves by kD when k of the              moves the latency and reads the             reference arrival at each offset;
+     registers move by D. A what-if that keeps             constraints again. kD stays under about     signoff ``clocks`` port window and
+     the mean overstates the lead, and the                 5 ps at FF, so the group holds the port     ``slack`` hold at FF on every input
+     1.1.1 database still holds the input                  registers alone.                            port, ``trace_ready`` included
+     buffers, so a what-if on it shows positive
+     hold at any lead.
+D4   The fixed outline leaves about 78 um2       minor     The pool is sized after the first 1.2       check_area.tcl utilization at the
+     under 53%. The patched RTL synthesizes                synthesis to the area left under 53%,       floorplan (at most 53%); pool count
+     about 36 um2 larger, and 500 spare cells              dense pool first.                           by region and master in the scan
+     take about 44 um2 more, so utilization at                                                         stage log and in the views' spare
+     the floorplan exceeds 53%.                                                                        list
+D5   Retiring the ECO's targets drops the only   minor     They move into formal/ and the Makefile     ``make counter_proof``, ``make
+     checks of a counter read at 0xFFFFFFFF                and run on the folded RTL, each with its    counter_wrap``, ``make
+     and the proof of the surviving                        control refuted.                            mutant_proofs``, all run by ``make
+     ``flc_regs`` mutant.                                                                              signoff``
 ===  ==========================================  ========  ==========================================  =====================================

@@ -9,8 +9,16 @@ source [file join [file dirname [info script]] session.tcl]
 set max_insertion 350.0
 set max_skew 80.0
 set schedule_tolerance 20.0
-set scheduled {sram_early -120.0 decode_early -50.0}
+# ingress_early is held to 10 ps, since its offset is set for the inputs'
+# hold with the group at the late edge of that allowance
+set group_tolerance [dict create ingress_early 10.0]
+# The ingress_early offset is the flow's setting (flow/config.mk)
+if {![info exists ::env(FLC_INGRESS_OFFSET)] || ![string is double -strict $::env(FLC_INGRESS_OFFSET)]} {
+    fail "no ingress_early offset in FLC_INGRESS_OFFSET"
+}
+set scheduled [list sram_early -120.0 decode_early -50.0 ingress_early $::env(FLC_INGRESS_OFFSET)]
 set decode_early_pattern {u_*_crc_check.decode_early_*}
+set ingress_early_pattern {u_*_ingress.*}
 
 set failures {}
 set figures {}
@@ -112,7 +120,7 @@ proc measure_func {corner} {
     if {![llength $pins] || ![llength $macros]} {
         fail "found [llength $pins] register clock pins and [llength $macros] macros"
     }
-    set groups [dict create sram_early {} decode_early {} unscheduled {} hclk {}]
+    set groups [dict create sram_early {} decode_early {} ingress_early {} unscheduled {} hclk {}]
     set late [dict create]
     set nominal [dict create]
     set pin_of [dict create]
@@ -134,6 +142,8 @@ proc measure_func {corner} {
             incr found_macros
         } elseif {[string match $::decode_early_pattern $inst]} {
             set group decode_early
+        } elseif {[string match $::ingress_early_pattern $inst]} {
+            set group ingress_early
         } elseif {$clocks eq "core_clk"} {
             set group unscheduled
         } elseif {$clocks eq "hclk"} {
@@ -141,7 +151,7 @@ proc measure_func {corner} {
         } else {
             fail "$name is clocked by $clocks, which is no functional clock"
         }
-        if {$group in {sram_early decode_early} && $clocks ne "core_clk"} {
+        if {$group in {sram_early decode_early ingress_early} && $clocks ne "core_clk"} {
             fail "$name of $group is clocked by $clocks"
         }
         dict lappend groups $group $name
@@ -166,7 +176,8 @@ proc measure_func {corner} {
     foreach clock {core_clk hclk} {
         set members [dict get $groups hclk]
         if {$clock eq "core_clk"} {
-            set members [concat [dict get $groups unscheduled] [dict get $groups sram_early] [dict get $groups decode_early]]
+            set members [concat [dict get $groups unscheduled] [dict get $groups sram_early] [dict get $groups decode_early] \
+                [dict get $groups ingress_early]]
         }
         lassign [summary [lmap name $members {dict get $late $name}]] low high
         check "$corner $clock insertion" [expr {$high <= $::max_insertion}] \
@@ -216,10 +227,11 @@ proc measure_func {corner} {
         set target [expr {$written * $scale}]
         set offsets [lmap name [dict get $groups $group] {expr {[dict get $nominal $name] - $mean}}]
         lassign [summary $offsets] low high average
-        set passed [expr {abs($low - $target) <= $::schedule_tolerance && abs($high - $target) <= $::schedule_tolerance}]
+        set tolerance [expr {[dict exists $::group_tolerance $group] ? [dict get $::group_tolerance $group] : $::schedule_tolerance}]
+        set passed [expr {abs($low - $target) <= $tolerance && abs($high - $target) <= $tolerance}]
         check "$corner $group offset" $passed \
             [format "mean %.1f ps, members %.1f to %.1f ps over %d pins, target %.1f ps (%s) within %.0f" \
-                $average $low $high [llength $offsets] $target $basis $::schedule_tolerance]
+                $average $low $high [llength $offsets] $target $basis $tolerance]
     }
     return $mean
 }
@@ -345,7 +357,7 @@ puts $channel ""
 puts $channel "database    $database"
 puts $channel "parasitics  $parasitics"
 puts $channel "limits      insertion $max_insertion ps, core_clk skew $max_skew ps outside the groups,\
-    groups within $schedule_tolerance ps of [join [lmap {group offset} $scheduled {format "%s %s ps" $group $offset}] {, }]"
+    groups within $schedule_tolerance ps (ingress_early 10 ps) of [join [lmap {group offset} $scheduled {format "%s %s ps" $group $offset}] {, }]"
 puts $channel "arrivals    insertion is the late arrival (5% OCV); skew and offsets are midway between early and late"
 puts $channel ""
 foreach line $lines {

@@ -104,6 +104,21 @@ foreach pin $macro_pins {
     $iterm disconnect
 }
 
+# Take the flit port registers off the tree
+# They form the ingress_early group, which is hung on leaf buffers of its
+# own after the tree is built.
+set ingress_pins [get_pins -of_objects [get_cells {u_dn_ingress.* u_up_ingress.*}] -filter "name == CLK"]
+if {[llength $ingress_pins] != 1106} {
+    error "found [llength $ingress_pins] flit port register clock pins, not 1106"
+}
+foreach pin $ingress_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[$iterm getNet] ne [sta::sta_to_db_net $core_root]} {
+        error "[get_full_name $pin] is not on the core_clk root net [get_full_name $core_root]"
+    }
+    $iterm disconnect
+}
+
 # Build the core_clk and hclk trees
 # The builder finds the roots from the clocks and balances the branches
 # behind the clock gates. Clusters of up to 40 registers leave few enough
@@ -406,6 +421,132 @@ foreach direction {dn up} {
     lappend groups [list ${direction}_decode_early $pins -50.0]
 }
 
+# Schedule ingress_early
+# The flit inputs are timed from the mean register arrival, and their port
+# registers would be among the tree's latest leaves, which cost two delay
+# cells on most of the 1,106 inputs at FF. The port registers are clocked
+# early instead, in clusters of about 40 by place, each on a leaf buffer of
+# its own. Each leaf buffer takes the tree net near it whose arrival comes
+# closest to giving the offset. Fed from one buffer on the trunk, the
+# groups' wires made every register 30 ps later at SS.
+set ingress_offset $::env(FLC_INGRESS_OFFSET)
+set ingress_cluster 40
+set ingress_cells {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+set ingress_leaves {}
+foreach direction {dn up} {
+    set pins [get_pins -of_objects [get_cells u_${direction}_ingress.*] -filter "name == CLK"]
+    set sorted [lsort -integer -index 1 [lmap pin $pins {
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        list $pin [$box yCenter] [$box xCenter]
+    }]]
+    set count [expr {int(ceil([llength $sorted] / double($ingress_cluster)))}]
+    for {set index 0} {$index < $count} {incr index} {
+        set first [expr {$index * [llength $sorted] / $count}]
+        set last [expr {($index + 1) * [llength $sorted] / $count - 1}]
+        set members [lrange $sorted $first $last]
+        set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+        set name ${direction}_ingress_early_leaf_${index}
+        set leaf [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] $name]
+        set leaf_net [odb::dbNet_create $block ${name}_clock]
+        $leaf_net setSigType CLOCK
+        [$leaf findITerm Y] connect $leaf_net
+        foreach member $members {
+            [sta::sta_to_db_pin [lindex $member 0]] connect $leaf_net
+        }
+        $leaf setLocation [expr {int($x)}] [expr {int($y)}]
+        $leaf setPlacementStatus PLACED
+        lappend ingress_leaves [list $leaf [lmap member $members {lindex $member 0}]]
+    }
+    puts "schedule: ${direction}_ingress_early, [llength $pins] registers on $count leaf buffers"
+}
+
+# Errors of the ingress_early leaves against the offset, at SS and FF
+# As for the other groups, the error is the mean of the two corners' errors,
+# with the FF target scaled by the ratio of the unscheduled means.
+proc ingress_errors {leaves offset} {
+    estimate_parasitics -placement
+    set means [lmap corner {ss ff} {lindex [arrival_spread [unscheduled_pins] $corner] 0}]
+    set errors {}
+    foreach item $leaves {
+        lassign $item leaf pins
+        set error 0.0
+        foreach corner {ss ff} corner_mean $means {
+            set target [expr {$offset * $corner_mean / [lindex $means 0]}]
+            set error [expr {$error + ([lindex [arrival_spread $pins $corner] 0] - $corner_mean - $target) / 2}]
+        }
+        lappend errors $error
+    }
+    return $errors
+}
+
+# Size each leaf a step at a time towards the offset
+proc size_ingress_leaves {leaves offset cells rounds} {
+    for {set round 0} {$round < $rounds} {incr round} {
+        set stepped 0
+        foreach item $leaves error [ingress_errors $leaves $offset] {
+            set leaf [lindex $item 0]
+            if {abs($error) <= 2.0} continue
+            set index [lsearch $cells [regsub {_ASAP7_75t_.*$} [[$leaf getMaster] getName] {}]]
+            incr index [expr {$error > 0 ? -1 : 1}]
+            if {$index < 0 || $index >= [llength $cells]} continue
+            $leaf swapMaster [[ord::get_db] findMaster [lindex $cells $index]_ASAP7_75t_SL]
+            incr stepped
+        }
+        puts "schedule ingress_early: round $round, $stepped leaf buffers sized"
+        if {!$stepped} break
+    }
+    set errors [ingress_errors $leaves $offset]
+    puts [format "schedule ingress_early: leaf errors %+.1f to %+.1f ps" \
+        [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors]]
+    return $errors
+}
+
+# Choose each leaf's tap
+# The leaf buffer is assumed to take 25 ps at SS. A tap further away costs
+# 0.3 ps a micrometre in the choice, so that each leaf hangs on a branch
+# near it and its wire adds little load to the tree.
+proc tap_ingress_leaves {leaves root needed} {
+    set taps [tree_taps $root]
+    foreach item $leaves want $needed {
+        set input [[lindex $item 0] findITerm A]
+        lassign [[lindex $item 0] getLocation] lx ly
+        set best ""
+        set best_score 1e9
+        foreach tap $taps {
+            lassign $tap net arrival x y
+            set score [expr {abs($arrival - $want) + 0.3 * (abs($x - $lx) + abs($y - $ly)) / 1000.0}]
+            if {$score < $best_score} {
+                lassign [list $score $net] best_score best
+            }
+        }
+        if {[$input getNet] ne "NULL"} {
+            $input disconnect
+        }
+        $input connect $best
+    }
+}
+
+set mean [lindex [arrival_spread [unscheduled_pins] ss] 0]
+tap_ingress_leaves $ingress_leaves $core_root [lrepeat [llength $ingress_leaves] [expr {$mean + $ingress_offset - 25.0}]]
+detailed_placement
+set errors [ingress_errors $ingress_leaves $ingress_offset]
+
+# Tap again the leaves that came more than 8 ps off
+set needed {}
+foreach item $ingress_leaves error $errors {
+    set tap [[[lindex $item 0] findITerm A] getNet]
+    set arrival ""
+    foreach iterm [$tap getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            set arrival [clock_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] ss]
+        }
+    }
+    lappend needed [expr {abs($error) > 8.0 ? $arrival - $error : $arrival}]
+}
+tap_ingress_leaves $ingress_leaves $core_root $needed
+set errors [size_ingress_leaves $ingress_leaves $ingress_offset $ingress_cells 6]
+
 # Strengthen the tree buffers that drive a group's wire
 # The group wires reach the macro rows from taps near the root, and their
 # load on the trunk made every register about 23 ps later. A BUFx24 on each
@@ -432,6 +573,7 @@ detailed_placement
 foreach group $groups {
     trim_group {*}$group
 }
+size_ingress_leaves $ingress_leaves $ingress_offset $ingress_cells 3
 detailed_placement
 
 # Order each scan chain by clock leaf

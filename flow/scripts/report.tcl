@@ -74,6 +74,7 @@ proc unscheduled_pins {} {
     foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
         set name [get_full_name $pin]
         if {[string match u_*_crc_check.decode_early_* $name] || [string match *.u_macro/clk $name]} continue
+        if {[string match u_*_ingress.* $name]} continue
         lappend pins $pin
     }
     return $pins
@@ -92,7 +93,8 @@ proc arrival_spread {pins corner} {
 # corner. The insertion delay is the latest arrival of any register or macro.
 proc write_schedule {file} {
     set report [open $file w]
-    set groups [dict create sram_early {-120.0 *_sram_early_clock*} decode_early {-50.0 *_decode_early_clock*}]
+    set groups [dict create sram_early {-120.0 *_sram_early_clock*} decode_early {-50.0 *_decode_early_clock*} \
+        ingress_early [list $::env(FLC_INGRESS_OFFSET) *_ingress_early_leaf_*_clock]]
     foreach corner {ss ff} {
         set unscheduled [unscheduled_pins]
         lassign [arrival_spread $unscheduled $corner] mean least greatest
