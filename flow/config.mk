@@ -42,6 +42,10 @@ export MAX_ROUTING_LAYER = M7
 # Scan: synchronizer flops, by instance name, which stay out of the chains
 export FLC_UNSCANNED = *_sync.*
 
+# Spare cells: the regions of the dense pool, each a name and the instance
+# path of flc_regs, flc_cdc_mailbox or flc_ahb_slave
+export FLC_SPARE_REGIONS = regs u_regs mailbox u_mailbox ahb_slave u_ahb_slave
+
 # Scan: decode_early is the CRC-register flops in the fan-in of the retry
 # mirror's registers, which one chain holds together
 export FLC_CRC_REGISTERS = u_*_crc_check.*

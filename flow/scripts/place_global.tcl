@@ -54,17 +54,18 @@ proc stitch {index flops} {
 }
 
 # Sort the scan flops by clock
+# The spare flops stay on no chain.
 set core_flops {}
 set ahb_flops {}
 foreach cell [all_registers -cells -clock [get_clocks core_clk]] {
     set inst [sta::sta_to_db_inst $cell]
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         lappend core_flops $inst
     }
 }
 foreach cell [all_registers -cells -clock [get_clocks hclk]] {
     set inst [sta::sta_to_db_inst $cell]
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         lappend ahb_flops $inst
     }
 }
@@ -137,6 +138,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
         -buffer_cell BUFx2_ASAP7_75t_L -location $location \
         -buffer_name scan_in_buffer_$chain -net_name scan_in_buffered_$chain
 }
+
+# Place the spare cells
+source [file join [file dirname [info script]] spare_place.tcl]
 
 # Connect the supplies of the new buffers
 global_connect

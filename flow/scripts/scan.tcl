@@ -57,4 +57,7 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $gates clock gates take scan_en"
 
+# Create the spare-cell pool
+source [file join [file dirname [info script]] spare_cells.tcl]
+
 finish_stage $::env(FLC_BUILD)/3_scan.odb
