@@ -88,7 +88,7 @@ $(FLC_BUILD)/2_floorplan.odb: $(FLC_BUILD)/floorplan.stamp
 
 # Scan flip-flops
 $(FLC_BUILD)/scan.stamp: $(FLC_BUILD)/2_floorplan.odb FORCE
-	$(call content_stamp,$< flow/scripts/scan.tcl $(COMMON_SCRIPTS) $(FLC_FUNC_SDC) $(FLC_SHIFT_SDC),THREADS=$(THREADS) $(FLC_UNSCANNED))
+	$(call content_stamp,$< flow/scripts/scan.tcl flow/scripts/spare_cells.tcl $(COMMON_SCRIPTS) $(FLC_FUNC_SDC) $(FLC_SHIFT_SDC),THREADS=$(THREADS) $(FLC_UNSCANNED) $(FLC_SPARE_REGIONS))
 
 $(FLC_BUILD)/3_scan.odb: $(FLC_BUILD)/scan.stamp
 	$(call run_stage,flow/scripts/scan.tcl,scan)
@@ -102,7 +102,7 @@ $(FLC_BUILD)/4_pdn.odb: $(FLC_BUILD)/pdn.stamp
 
 # Global placement and scan chains
 $(FLC_BUILD)/place_global.stamp: $(FLC_BUILD)/4_pdn.odb FORCE
-	$(call content_stamp,$< flow/scripts/place_global.tcl $(COMMON_SCRIPTS) $(FLC_FUNC_SDC) $(FLC_SHIFT_SDC),THREADS=$(THREADS) $(FLC_CRC_REGISTERS) $(FLC_MIRROR_REGISTERS))
+	$(call content_stamp,$< flow/scripts/place_global.tcl flow/scripts/spare_place.tcl $(COMMON_SCRIPTS) $(FLC_FUNC_SDC) $(FLC_SHIFT_SDC),THREADS=$(THREADS) $(FLC_CRC_REGISTERS) $(FLC_MIRROR_REGISTERS) $(FLC_SPARE_REGIONS))
 
 $(FLC_BUILD)/5_place_global.odb: $(FLC_BUILD)/place_global.stamp
 	$(call run_stage,flow/scripts/place_global.tcl,place_global)
