@@ -64,6 +64,35 @@ puts "wrote $views/$design.lef"
 write_verilog -remove_cells [physical_only_masters] $views/$design.v
 puts "wrote $views/$design.v"
 
+# Spare cells for the next metal-only change
+# Each line gives a cell's master, the lower-left corner of its placed
+# outline and its orientation, as the DEF places it.
+set block [ord::get_db_block]
+set units [expr {double([$block getDbUnitsPerMicron])}]
+set spares {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        lappend spares [$inst getName]
+    }
+}
+set spares [lsort -dictionary $spares]
+if {![llength $spares]} {
+    fail "no spare cells in $database"
+}
+set channel [open $views/$design.spares.csv w]
+puts $channel "# Spare cells of $design, written by scripts/write_views.tcl from [file tail $database]"
+puts $channel "name,master,x_um,y_um,orientation"
+foreach name $spares {
+    set inst [$block findInst $name]
+    if {![$inst isPlaced]} {
+        fail "spare cell $name is not placed"
+    }
+    lassign [$inst getLocation] x y
+    puts $channel [format "%s,%s,%.3f,%.3f,%s" $name [[$inst getMaster] getName] [expr {$x / $units}] [expr {$y / $units}] [$inst getOrient]]
+}
+close $channel
+puts "wrote $views/$design.spares.csv ([llength $spares] cells)"
+
 # Parasitics
 lassign [routed_nets] routed nets
 puts "$routed of $nets signal nets have detailed routing"
