@@ -117,7 +117,7 @@ $(FLC_BUILD)/6_place.odb: $(FLC_BUILD)/place.stamp
 	$(OPENROAD_RUN) $(FLC_BUILD)/write_def.tcl > $(FLC_BUILD)/logs/write_def.log
 
 $(FLC_BUILD)/6_place.png: $(FLC_BUILD)/6_place.odb flow/scripts/layout_image.py
-	$(PYTHON_EXE) flow/scripts/layout_image.py $(FLC_BUILD)/6_place.def $@ $(FLC_LEFS)
+	$(PYTHON_EXE) flow/scripts/layout_image.py --spares $(FLC_BUILD)/6_place.def $@ $(FLC_LEFS)
 
 # Clock tree, skew schedule and repair
 CTS_SETTINGS = THREADS=$(THREADS) $(FLC_CLOCK_BUFFER) $(FLC_CLOCK_CLUSTER_SIZE) $(FLC_CLOCK_CLUSTER_DIAMETER) $(FLC_CLOCK_LAYER) $(FLC_SETUP_MARGIN) $(FLC_HOLD_MARGIN)

@@ -10,6 +10,7 @@ import klayout.lay as lay
 
 parser = argparse.ArgumentParser(description="Draw the macros, cells, keep-out, pins and clock wiring of a DEF.")
 parser.add_argument("--routed", action="store_true", help="draw the routed clock nets, and fail if there are none")
+parser.add_argument("--spares", action="store_true", help="mark the groups of spare_* cells, and fail if there are none")
 parser.add_argument("def_file")
 parser.add_argument("png_file")
 parser.add_argument("lef_files", nargs="+")
@@ -100,6 +101,7 @@ def um(value):
 # Sort the components into macros and standard cells, leaving out fill and taps
 cell_boxes = []
 macros = []
+spare_groups = {}
 left_out = 0
 for statement in section("COMPONENTS"):
     name, master_name = statement[1], statement[2]
@@ -117,9 +119,17 @@ for statement in section("COMPONENTS"):
         left_out += 1
     else:
         cell_boxes.append(box)
+    # Spare cells are named spare_<region>_<group>_<cell>
+    spare = re.match(r"spare_(.+_\d+)_[a-z0-9]+$", name)
+    if spare:
+        spare_groups.setdefault(spare.group(1), []).append(box)
 print(f"image: {len(macros)} macros, {len(cell_boxes)} standard cells, {left_out} fill and tap cells left out")
 if not macros or not cell_boxes:
     fail("no macro or no standard cell is placed")
+if arguments.spares:
+    print(f"image: {sum(len(boxes) for boxes in spare_groups.values())} spare cells in {len(spare_groups)} groups")
+    if not spare_groups:
+        fail("no spare_* cell is placed")
 
 # Read the keep-out and the layers blocked over it
 keepouts = []
@@ -241,6 +251,7 @@ keepout_shapes = new_layer(0xffffff, ink, 2, solid=False, dashed=True)
 macro_shapes = new_layer(0xe4ecf7, 0x1d3a6e, 2)
 pin_shapes = {label: new_layer(colour, colour, 0) for label, _, colour in pin_groups}
 clock_shapes = new_layer(0xe0006c, 0xe0006c, 0)
+spare_shapes = new_layer(0xffffff, 0xe65c00, 2, solid=False)
 text_shapes = new_layer(ink, ink, 0)
 
 # Draw text as polygons, thickened to stay legible when the picture is shown small
@@ -294,6 +305,18 @@ for label, boxes in pin_boxes.items():
             mark = db.Box(centre.x - mark_half_width, die.top, centre.x + mark_half_width, die.top + mark_length)
         pin_shapes[label].insert(mark)
 
+# Mark each spare group with a square of at least 4 um around its cells,
+# since one row of cells is too thin to see at this scale
+if arguments.spares:
+    for boxes in spare_groups.values():
+        group = db.Box()
+        for box in boxes:
+            group += box
+        centre = group.center()
+        half_width = max(group.width() // 2, um(2))
+        half_height = max(group.height() // 2, um(2))
+        spare_shapes.insert(db.Box(centre.x - half_width, centre.y - half_height, centre.x + half_width, centre.y + half_height))
+
 # Draw the clock wiring, with the trunks wider than the leaf nets
 for kind, width in (("leaf", 0.12), ("trunk", 0.8)):
     for start, end in clock_wires[kind]:
@@ -310,6 +333,8 @@ if blocked:
     rows.append((None, "note", ", ".join(blocked) + " blocked"))
 if arguments.routed:
     rows.append((clock_shapes, "line", "clock nets"))
+if arguments.spares:
+    rows.append((spare_shapes, "box", "spare cell group"))
 rows.append((None, "heading", "pins"))
 rows.extend((pin_shapes[label], "bar", label) for label, _, _ in pin_groups)
 samples = {"box": (0, text_height + 1), "line": (text_height / 2 - 0.45, text_height / 2 + 0.45),
