@@ -11,3 +11,9 @@ patience = 3
 synth = "build/flc/1_synth.v"
 odb = "build/flc/final.odb"
 gds = "build/flc/final.gds"
+
+# Spare cells
+# structure, equiv and rtl take the spare_* cells without an entry. Their
+# outputs have no net, so no check finds a constant output, an unread input
+# or a register to compare in them, and an [[allow]] that named them would
+# match no finding and fail.
