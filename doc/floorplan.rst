@@ -118,3 +118,125 @@ VDD and VSS run as M1 and M2 rails along the rows, M5 and M6 straps every
 5.4 um and M7 straps every 10.8 um, which are the block's supply pins. The
 macros' M4 rails meet the M5 straps above them. The Power grid document gives
 the derivation of the pitches and the measured drop.
+
+Spare cells
+-----------
+
+The base layers carry a pool of spare cells, so that the next logic change
+can be made in metal only. The pool stands in groups of twelve cells, each
+with its inputs tied low through its own tie cell and its outputs open.
+
+==========  ========================  ==============================================
+cell        master                    connection
+==========  ========================  ==============================================
+nand2       ``NAND2x1_ASAP7_75t_L``   inputs on the group's tie net
+nor2        ``NOR2x1_ASAP7_75t_L``    inputs on the group's tie net
+and2        ``AND2x2_ASAP7_75t_L``    inputs on the group's tie net
+or2         ``OR2x2_ASAP7_75t_L``     inputs on the group's tie net
+xor2        ``XOR2x2_ASAP7_75t_L``    inputs on the group's tie net
+ao22        ``AO22x1_ASAP7_75t_L``    inputs on the group's tie net
+oai21       ``OAI21x1_ASAP7_75t_L``   inputs on the group's tie net
+inverter1   ``INVx1_ASAP7_75t_L``     input on the group's tie net
+inverter2   ``INVx1_ASAP7_75t_L``     input on the group's tie net
+buffer      ``BUFx2_ASAP7_75t_L``     input on the group's tie net
+flop        ``SDFHx1_ASAP7_75t_L``    ``D``, ``SE`` and ``SI`` on the tie net,
+                                      ``CLK`` on the clock tree
+tie         ``TIELOx1_ASAP7_75t_L``   drives the tie net
+==========  ========================  ==============================================
+
+Each cell is named ``spare_<region>_<group>_<cell>`` and its tie net
+``spare_<region>_<group>_low``. The masters are the smallest LVT sizes that
+synthesis maps to, since the platform bars the xp and x1p sizes. The gates,
+the tie cells and the tie nets are dont_touch, so the tie fan-out repair,
+the resizer and the ECO rounds leave them alone. The flops are left free,
+because the tree builder must connect their clock pins. An output without a
+net keeps a spare buffer out of the clock tree stage's removal of buffers
+that drive nothing. The spare flops are on no scan chain, and the floorplan
+check fails if one is.
+
+The pool is created by flow/scripts/spare_cells.tcl at the end of the scan
+stage, so that it counts in the utilization at the floorplan. The script
+sums the cell and macro area as scripts/check_area.tcl does and fills the
+room left under 53% of the core with whole groups. The dense pool over
+``flc_regs`` (``u_regs``), ``flc_cdc_mailbox`` (``u_mailbox``) and
+``flc_ahb_slave`` (``u_ahb_slave``), where register changes land, is filled
+first, with a group for every 100 cells under each instance path and at
+least one. The rest forms a grid. The core is cut into tiles of about 40 um,
+and each tile whose rows cover a quarter of it gets a group at the free row
+point nearest its centre, so the macros and the keep-out get none. The pitch
+widens in 1 um steps until the grid fits, and groups left over join the
+dense pool. ``FLC_SPARE_REGIONS`` in flow/config.mk names the dense regions.
+
+Spare flops over the AHB slave take hclk, because every register of
+``flc_ahb_slave`` is on hclk. All others take core_clk. Each hangs on the
+net that carries most of its clock's register clock pins before the tree
+is built, so the tree builder takes it as a sink.
+
+The grid groups stand fixed on their points through global placement. After
+the scan chains are stitched, flow/scripts/spare_place.tcl places the dense
+groups. It splits the placed cells under each instance path into as many
+parts of equal count as the region has groups, halving across the longer
+side each time, and puts each group at the cell nearest its part's median.
+Each group is then laid out in one row, and detailed placement legalizes it
+with the other cells.
+
+``make views`` writes the list of spare cells, with master, lower-left
+corner in um and orientation, to ``build/flc/views/flc_top.spares.csv`` for
+the next metal-only change. ``make place`` draws the placed design with each
+spare group marked (``layout_image.py --spares``).
+
+.. image:: images/spares.png
+   :width: 50%
+
+The picture above and the figures below come from a trial run of the stages
+from floorplan to the clock tree on the 1.2 netlist at commit cf20420 (4
+threads). Utilization is measured as scripts/check_area.tcl measures it.
+
+===========================================  ===============================================
+item                                         value
+===========================================  ===============================================
+utilization at the floorplan, without pool   52.92% (8,300 um2 of cells)
+room under 53%                               32.4 um2
+area of one group                            1.327 um2
+groups                                       24
+spare cells                                  288 (31.8 um2), 0.54% of the cells
+utilization at the floorplan, with pool      53.00% (8,332 um2 of cells)
+legalization                                 every spare cell placed, check_placement clean,
+                                             mean move 0.14 um, largest 0.81 um
+after the clock tree stage                   all 288 cells and 24 tie nets kept, every flop
+                                             on a leaf net of its tree
+===========================================  ===============================================
+
+=============  =================  ======  =====  ================================
+region         instance path      groups  cells  placement
+=============  =================  ======  =====  ================================
+regs           ``u_regs``         6       72     x 129 to 141 um, y 97 to 140 um
+mailbox        ``u_mailbox``      1       12     (145.7, 166.9) um
+ahb_slave      ``u_ahb_slave``    1       12     (150.6, 172.5) um
+grid                              16      192    one group in each of 16 tiles
+=============  =================  ======  =====  ================================
+
+======================  =====
+master                  cells
+======================  =====
+NAND2x1_ASAP7_75t_L     24
+NOR2x1_ASAP7_75t_L      24
+AND2x2_ASAP7_75t_L      24
+OR2x2_ASAP7_75t_L       24
+XOR2x2_ASAP7_75t_L      24
+AO22x1_ASAP7_75t_L      24
+OAI21x1_ASAP7_75t_L     24
+INVx1_ASAP7_75t_L       48
+BUFx2_ASAP7_75t_L       24
+SDFHx1_ASAP7_75t_L      24
+TIELOx1_ASAP7_75t_L     24
+======================  =====
+
+The room is smaller than the 40 um2 estimated before the first 1.2
+synthesis, so the pool holds 288 cells rather than about 450. Of the 24
+flops, 23 are on core_clk and one on hclk.
+
+Sign-off's structure, equivalence and RTL checks accept the pool without an
+entry in signoff/flc.toml. On the trial's placed database they passed 7 of
+7, 6 of 6 and 7 of 7 items, and no spare cell was among the points left
+unproved.
