@@ -26,10 +26,10 @@ about the same hold margin in shift. Each BUFx2 there is worth 19 ps at SS,
 from one side to the other by that much. Functional mode does not pass
 through them.
 
-The ten macro clock pins are taken off the tree before it is built, and the
-``decode_early`` registers are moved off it after, so that the builder
-balances only the unscheduled registers. Each scheduled group is then
-joined by a buffer of its own, as below. The nets between tree buffers are
+The ten macro clock pins and the 1,106 flit port registers are taken off
+the tree before it is built, and the ``decode_early`` registers are moved
+off it after, so that the builder balances only the unscheduled registers.
+Each scheduled group is then joined by buffers of its own, as below. The nets between tree buffers are
 routed on M5 to M7 with twice the default spacing. The leaf nets keep the
 default rule on the same layers.
 
@@ -51,7 +51,42 @@ group             offset     how it is built
                              of the north row beside the register tree's first buffer
 ``decode_early``  -50 ps     one buffer for each direction's 21 registers, at their
                              centre, fed from the tree net whose arrival gives the offset
+``ingress_early`` -30 ps     for each direction, 14 SLVT leaf buffers of about 40 port
+                             registers each, driven by one group buffer at their
+                             centre, which an SLVT BUFx24 repeater beside the tapped
+                             tree net's driver feeds
 ================  =========  ===========================================================
+
+``ingress_early`` holds the flit port registers (``u_dn_ingress`` and
+``u_up_ingress``, 553 registers a direction). The flit inputs have a
+minimum delay of 0 ps from the mean register arrival, and against that
+reference a port register at the mean still needs 38.5 ps more at FF: the
+5% derates on the reference and the capture clock paths, the 10 ps
+uncertainty and the 7.7 ps hold time of a falling input at the SDFHx1. In
+release 1.0 the port registers were also among the tree's latest leaves
+(up to 29 ps after the mean at FF), and 2,500 delay cells stood on the
+inputs. The offset is taken from the what-if on the 1.0 final database
+(runs/release_1_2.rst), which moved the group in steps with the input
+buffers taken out and the constraints read again. Every ps of lead costs
+the same at the flit copy of the CRC register, which had no room of its
+own, so the count of delay cells on the inputs and the copies together is
+least where the inputs need one cell each, near -21 ps at FF (-30 ps at
+SS). An earlier group adds about one copy cell for each ps, and no offset
+inside the 50 ps port window leaves the inputs without a cell. The group
+is 7% of the core_clk registers, so it moves the mean that the port
+budgets count from by about 2 ps, and ``trace_ready`` keeps about 7 ps of
+hold at FF.
+
+The group's path leaves the tree near its root and runs about 200 um to
+the west strip, where the tree's own branches arrive only after six
+stages. The repeater at the tap keeps that wire off the tree net: with
+the group buffer's wire on the tree's trunk, every register came about
+13 ps later at SS and the skew rose to 72 ps. Hung instead on tree nets
+near the west strip, one leaf buffer each, the leaves came up to 52 ps
+late, since the nets with early enough arrivals lie far from the strip.
+The path is mostly wire, so it speeds up less at FF than the tree does,
+and at -40 ps the group reached only -8 ps at FF against a target of
+-28 ps.
 
 The macros lie up to 230 um of wire from the root at the south edge, and
 their clock pins load 25 fF each, so the wire and the pin, not the buffer
@@ -85,7 +120,10 @@ root. Each swap makes every register behind it about 4 ps later at SS and
 1.5 ps at FF, and keeps the routed wires, since the footprint is the same.
 Each member still more than 5 ps from its offset at either corner then
 has its buffer sized a step at a time, while that brings the worse of its
-two errors down, and its nets are routed again.
+two errors down, and its nets are routed again. The ``ingress_early``
+leaf buffers are sized the same way, from the mean arrival of each leaf's
+registers, among buffers only, so that their 40 clock pins keep a sharp
+edge.
 
 The same stage holds the clock pins to sign-off's slew limit of 60 ps at TT.
 Any register whose clock pin sees more than 60 ps at SS is moved, with the

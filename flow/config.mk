@@ -63,9 +63,10 @@ export FLC_CLOCK_CLUSTER_SIZE = 40
 export FLC_CLOCK_CLUSTER_DIAMETER = 60
 export FLC_CLOCK_LAYER = M5
 
-# ingress_early offset in ps at SS from the unscheduled mean, derived in the
-# skew schedule from the flit input hold what-if
-export FLC_INGRESS_OFFSET = -35.0
+# ingress_early offset in ps at SS from the unscheduled mean
+# The flit input hold what-if gives the least buffering on the inputs and
+# the flit copies near -30 ps (doc/clock_tree.rst, section Schedule).
+export FLC_INGRESS_OFFSET = -30.0
 
 # Repair margins in ps, after the tree and after routing
 export FLC_SETUP_MARGIN = 0

@@ -190,7 +190,7 @@ proc group_error {name pins offset tap} {
 # the buffer's delay are known only once they are in place. Where the taps
 # are too far apart in time, the buffer is then sized, or swapped for a
 # delay cell, a step at a time towards the offset.
-proc schedule_group {name pins offset location root {flavour _L}} {
+proc schedule_group {name pins offset location root {flavour _L} {connect {}} {repeater 0}} {
     set block [ord::get_db_block]
     set tolerance 4.0
     set cells {BUFx24 BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67}
@@ -200,7 +200,7 @@ proc schedule_group {name pins offset location root {flavour _L}} {
     set group_net [odb::dbNet_create $block ${name}_clock]
     $group_net setSigType CLOCK
     [$buffer findITerm Y] connect $group_net
-    foreach pin $pins {
+    foreach pin [expr {[llength $connect] ? $connect : $pins}] {
         set iterm [sta::sta_to_db_pin $pin]
         if {[$iterm getNet] ne "NULL"} {
             $iterm disconnect
@@ -211,6 +211,19 @@ proc schedule_group {name pins offset location root {flavour _L}} {
     $buffer setLocation $gx $gy
     $buffer setPlacementStatus PLACED
     set input [$buffer findITerm A]
+
+    # Put a repeater at the tap for a group far from it
+    # The repeater stands beside the tap's driver, so that the tree net sees
+    # one input and the long wire to the group hangs on the repeater.
+    if {$repeater} {
+        set driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t$flavour] ${name}_repeater]
+        set trunk_net [odb::dbNet_create $block ${name}_trunk]
+        $trunk_net setSigType CLOCK
+        [$driver findITerm Y] connect $trunk_net
+        $input connect $trunk_net
+        $driver setPlacementStatus PLACED
+        set input [$driver findITerm A]
+    }
 
     # Choose the tap
     set mean [lindex [arrival_spread [unscheduled_pins] ss] 0]
@@ -228,12 +241,15 @@ proc schedule_group {name pins offset location root {flavour _L}} {
                 set best $tap
             }
         }
-        lassign $best net arrival
+        lassign $best net arrival tap_x tap_y
         if {[dict exists $tried $net]} break
         if {[$input getNet] ne "NULL"} {
             $input disconnect
         }
         $input connect $net
+        if {$repeater} {
+            $driver setLocation $tap_x $tap_y
+        }
         set error [group_error $name $pins $offset $net]
         dict set tried $net $error
         if {abs($error) <= $tolerance} {
@@ -426,12 +442,15 @@ foreach direction {dn up} {
 # registers would be among the tree's latest leaves, which cost two delay
 # cells on most of the 1,106 inputs at FF. The port registers are clocked
 # early instead, in clusters of about 40 by place, each on a leaf buffer of
-# its own. Each leaf buffer takes the tree net near it whose arrival comes
-# closest to giving the offset. Fed from one buffer on the trunk, the
-# groups' wires made every register 30 ps later at SS.
+# its own. Each direction's leaf buffers hang on one group buffer at their
+# centre, fed by a repeater beside the driver of the tree net that it taps,
+# so that the tree sees one input and the group's long wire hangs on the
+# repeater. With that wire on the tapped net, every register came 30 ps
+# later at SS, and with each leaf buffer on a tree net near it, the nets
+# with early enough arrivals lay too far away.
 set ingress_offset $::env(FLC_INGRESS_OFFSET)
 set ingress_cluster 40
-set ingress_cells {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67}
+set ingress_cells {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2}
 set ingress_leaves {}
 foreach direction {dn up} {
     set pins [get_pins -of_objects [get_cells u_${direction}_ingress.*] -filter "name == CLK"]
@@ -440,6 +459,9 @@ foreach direction {dn up} {
         list $pin [$box yCenter] [$box xCenter]
     }]]
     set count [expr {int(ceil([llength $sorted] / double($ingress_cluster)))}]
+    set leaf_inputs {}
+    set xs {}
+    set ys {}
     for {set index 0} {$index < $count} {incr index} {
         set first [expr {$index * [llength $sorted] / $count}]
         set last [expr {($index + 1) * [llength $sorted] / $count - 1}]
@@ -447,7 +469,7 @@ foreach direction {dn up} {
         set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
         set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
         set name ${direction}_ingress_early_leaf_${index}
-        set leaf [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL] $name]
+        set leaf [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL] $name]
         set leaf_net [odb::dbNet_create $block ${name}_clock]
         $leaf_net setSigType CLOCK
         [$leaf findITerm Y] connect $leaf_net
@@ -457,8 +479,14 @@ foreach direction {dn up} {
         $leaf setLocation [expr {int($x)}] [expr {int($y)}]
         $leaf setPlacementStatus PLACED
         lappend ingress_leaves [list $leaf [lmap member $members {lindex $member 0}]]
+        lappend leaf_inputs [get_pins $name/A]
+        lappend xs $x
+        lappend ys $y
     }
     puts "schedule: ${direction}_ingress_early, [llength $pins] registers on $count leaf buffers"
+    set centre [list [expr {int([tcl::mathop::+ {*}$xs] / $count)}] [expr {int([tcl::mathop::+ {*}$ys] / $count)}]]
+    schedule_group ${direction}_ingress_early $pins $ingress_offset $centre $core_root _SL $leaf_inputs 1
+    lappend groups [list ${direction}_ingress_early $pins $ingress_offset _SL]
 }
 
 # Errors of the ingress_early leaves against the offset, at SS and FF
@@ -480,11 +508,12 @@ proc ingress_errors {leaves offset} {
     return $errors
 }
 
-# Size each leaf a step at a time towards the offset
+# Size each leaf a step at a time towards the offset, so the clusters line up
 proc size_ingress_leaves {leaves offset cells rounds} {
     for {set round 0} {$round < $rounds} {incr round} {
         set stepped 0
-        foreach item $leaves error [ingress_errors $leaves $offset] {
+        set errors [ingress_errors $leaves $offset]
+        foreach item $leaves error $errors {
             set leaf [lindex $item 0]
             if {abs($error) <= 2.0} continue
             set index [lsearch $cells [regsub {_ASAP7_75t_.*$} [[$leaf getMaster] getName] {}]]
@@ -493,59 +522,13 @@ proc size_ingress_leaves {leaves offset cells rounds} {
             $leaf swapMaster [[ord::get_db] findMaster [lindex $cells $index]_ASAP7_75t_SL]
             incr stepped
         }
-        puts "schedule ingress_early: round $round, $stepped leaf buffers sized"
+        puts [format "schedule ingress_early: round %d, leaf errors %+.1f to %+.1f ps, %d leaf buffers sized" $round \
+            [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors] $stepped]
         if {!$stepped} break
     }
-    set errors [ingress_errors $leaves $offset]
-    puts [format "schedule ingress_early: leaf errors %+.1f to %+.1f ps" \
-        [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors]]
-    return $errors
 }
-
-# Choose each leaf's tap
-# The leaf buffer is assumed to take 25 ps at SS. A tap further away costs
-# 0.3 ps a micrometre in the choice, so that each leaf hangs on a branch
-# near it and its wire adds little load to the tree.
-proc tap_ingress_leaves {leaves root needed} {
-    set taps [tree_taps $root]
-    foreach item $leaves want $needed {
-        set input [[lindex $item 0] findITerm A]
-        lassign [[lindex $item 0] getLocation] lx ly
-        set best ""
-        set best_score 1e9
-        foreach tap $taps {
-            lassign $tap net arrival x y
-            set score [expr {abs($arrival - $want) + 0.3 * (abs($x - $lx) + abs($y - $ly)) / 1000.0}]
-            if {$score < $best_score} {
-                lassign [list $score $net] best_score best
-            }
-        }
-        if {[$input getNet] ne "NULL"} {
-            $input disconnect
-        }
-        $input connect $best
-    }
-}
-
-set mean [lindex [arrival_spread [unscheduled_pins] ss] 0]
-tap_ingress_leaves $ingress_leaves $core_root [lrepeat [llength $ingress_leaves] [expr {$mean + $ingress_offset - 25.0}]]
 detailed_placement
-set errors [ingress_errors $ingress_leaves $ingress_offset]
-
-# Tap again the leaves that came more than 8 ps off
-set needed {}
-foreach item $ingress_leaves error $errors {
-    set tap [[[lindex $item 0] findITerm A] getNet]
-    set arrival ""
-    foreach iterm [$tap getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT"} {
-            set arrival [clock_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] ss]
-        }
-    }
-    lappend needed [expr {abs($error) > 8.0 ? $arrival - $error : $arrival}]
-}
-tap_ingress_leaves $ingress_leaves $core_root $needed
-set errors [size_ingress_leaves $ingress_leaves $ingress_offset $ingress_cells 6]
+size_ingress_leaves $ingress_leaves $ingress_offset $ingress_cells 4
 
 # Strengthen the tree buffers that drive a group's wire
 # The group wires reach the macro rows from taps near the root, and their
@@ -555,7 +538,7 @@ set errors [size_ingress_leaves $ingress_leaves $ingress_offset $ingress_cells 6
 # the root at the south edge, not the tap load, sets most of that delay.
 set strengthened {}
 foreach inst [$block getInsts] {
-    if {![string match *_early_buffer [$inst getName]]} continue
+    if {![string match *_early_buffer [$inst getName]] || [string match *_ingress_early_buffer [$inst getName]]} continue
     set tap [[$inst findITerm A] getNet]
     foreach iterm [$tap getITerms] {
         if {[$iterm getIoType] ne "OUTPUT"} continue

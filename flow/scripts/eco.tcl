@@ -63,33 +63,55 @@ proc macro_errors {} {
     return $errors
 }
 
+# Errors of the ingress_early leaves against the offset, at SS and FF, from
+# the mean arrival of each leaf's registers
+proc ingress_errors {} {
+    set unscheduled [unscheduled_pins]
+    set means [lmap corner {ss ff} {lindex [arrival_spread $unscheduled $corner] 0}]
+    set errors [dict create]
+    foreach leaf [get_cells *_ingress_early_leaf_*] {
+        set pins [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $leaf]/Y]] -filter "direction == input"]
+        set pair {}
+        foreach corner {ss ff} mean $means {
+            set target [expr {$::env(FLC_INGRESS_OFFSET) * $mean / [lindex $means 0]}]
+            lappend pair [expr {[lindex [arrival_spread $pins $corner] 0] - $mean - $target}]
+        }
+        dict set errors [get_full_name $leaf] $pair
+    }
+    return $errors
+}
+
 proc worst_error {pair} {
     return [tcl::mathfunc::max {*}[lmap error $pair {expr {abs($error)}}]]
 }
 
-# Size the sram_early buffers again on the routed wires
+# Size the sram_early buffers and the ingress_early leaves again on the
+# routed wires
 # The clock tree stage sets each member on estimated wires, and routing
 # moves the members by up to 10 ps against the mean. A member more than 5 ps
 # from its offset at either corner gets its buffer sized a step at a time,
 # while that brings the worse of its two errors down. The buffers change
 # footprint, so this runs inside the repair below.
+# The ingress_early leaves drive 40 registers each and keep to buffers, so
+# that their clock pins keep a sharp edge.
 set macro_cells {BUFx24 BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67}
-proc trim_macro_buffers {} {
+set ingress_cells {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2}
+proc trim_buffers {measure cells} {
     set trimmed 0
-    dict for {buffer pair} [macro_errors] {
+    dict for {buffer pair} [$measure] {
         set best [worst_error $pair]
         puts [format "eco: %s %s, SS %+.1f ps, FF %+.1f ps from the offset" $buffer [get_property [get_cells $buffer] ref_name] {*}$pair]
         if {$best <= 5.0} continue
         set master [get_property [get_cells $buffer] ref_name]
-        set index [lsearch $::macro_cells [regsub {_ASAP7_75t_.*$} $master {}]]
+        set index [lsearch $cells [regsub {_ASAP7_75t_.*$} $master {}]]
         set flavour [regsub {^.*_ASAP7_75t} $master {}]
         set step [expr {[tcl::mathop::+ {*}$pair] > 0 ? -1 : 1}]
         while 1 {
             incr index $step
-            if {$index < 0 || $index >= [llength $::macro_cells]} break
-            set candidate [lindex $::macro_cells $index]_ASAP7_75t$flavour
+            if {$index < 0 || $index >= [llength $cells]} break
+            set candidate [lindex $cells $index]_ASAP7_75t$flavour
             replace_cell [get_cells $buffer] $candidate
-            set pair [dict get [macro_errors] $buffer]
+            set pair [dict get [$measure] $buffer]
             puts [format "eco: %s as %s, SS %+.1f ps, FF %+.1f ps" $buffer $candidate {*}$pair]
             if {[worst_error $pair] >= $best} {
                 replace_cell [get_cells $buffer] $master
@@ -135,6 +157,8 @@ foreach buffer $trunk {
 
 set macro_worst [tcl::mathfunc::max {*}[lmap pair [dict values [macro_errors]] {worst_error $pair}]]
 puts [format "eco: worst sram_early member %.1f ps from its offset" $macro_worst]
+set ingress_worst [tcl::mathfunc::max {*}[lmap pair [dict values [ingress_errors]] {worst_error $pair}]]
+puts [format "eco: worst ingress_early leaf %.1f ps from the offset" $ingress_worst]
 
 # Split the leaf clock nets whose far registers see slow edges
 # Sign-off holds every clock pin to 60 ps of slew at TT. This stage times SS,
@@ -172,7 +196,7 @@ puts [format "eco round %d: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF, %d 
 # block alone. In the fourth full run the second round left a scan chain
 # link at +2.1 ps, which it did not repair because it was not negative.
 set hold_floor 5.0
-if {$setup_wns < 0 || $hold_wns < $hold_floor || $electrical > 0 || [dict size $slow] || $macro_worst > 10.0} {
+if {$setup_wns < 0 || $hold_wns < $hold_floor || $electrical > 0 || [dict size $slow] || $macro_worst > 10.0 || $ingress_worst > 5.0} {
     # Note each cell's master and place
     remove_fillers
     set before [dict create]
@@ -182,7 +206,8 @@ if {$setup_wns < 0 || $hold_wns < $hold_floor || $electrical > 0 || [dict size $
 
     # Repair
     global_route -start_incremental
-    puts "eco: [trim_macro_buffers] sram_early buffers sized again"
+    puts "eco: [trim_buffers macro_errors $::macro_cells] sram_early buffers sized again"
+    puts "eco: [trim_buffers ingress_errors $::ingress_cells] ingress_early leaves sized again"
 
     # Split the slow leaf clock nets
     set rewired {}

@@ -1,0 +1,114 @@
+Release 1.2: base-layer revision
+================================
+
+Release 1.2 takes the 1.1.1 function into the source and changes the base
+layers in three ways: the flit port registers form a scheduled group,
+``ingress_early``, so that the flit inputs need fewer hold buffers; hold
+repair works to the same floor in shift as in functional mode; and the rows
+carry a pool of spare cells. The level, top, modes, clocks, ports, outline,
+macro and pin places and power grid are those of 1.0.
+
+Flit input what-if
+------------------
+
+In the clean run of fb94625, 2,500 of the 1.0 database's 3,082 hold
+buffers stood on the flit inputs. The what-if (``scripts/ingress_whatif.tcl``)
+read that final database with its extracted parasitics, one corner a
+session, and took those 2,500 buffers out::
+
+    whatif: 2500 hold buffers on the flit inputs
+    [INFO RSZ-0026] Removed 2500 buffers.
+    whatif: 1106 port registers, 1056 flit copies, 1054 shadow-port and 1054 operand registers
+
+It then moved each member of a candidate group to the offset from today's
+unscheduled mean, as leaf buffers of its own would, by an assigned wire
+delay from its leaf driver to its clock pin. The derates scale that delay
+as they would a buffer's, and the tree above each pin stays, so the
+reconvergence credit of the copy paths is kept. The constraints were read
+again at each offset, so that the mean arrival that the port budgets count
+from includes the group (review D3). The table gives the worst hold slack
+at the inputs and at the straight copies behind the port registers, with
+the number of endpoints under the repair's 10 ps margin and an estimate of
+the delay cells that they need (HB4xp67, 29 ps at FF and about 42 ps at SS).
+
+Without the buffers, the worst input misses hold by 71.0 ps at FF. Its path
+shows the parts of that figure::
+
+    Startpoint: up_flit[262] (input port clocked by core_clk)
+    Endpoint: u_up_ingress.flit_q[262]$_DFF_P_
+                   0.0    0.0   clock core_clk (rise edge)
+                 174.7  174.7   clock network delay (propagated)
+                   0.0  174.7 v input external delay
+     0.8    6.4    0.6  175.3 v up_flit[262] (in)
+     0.6    4.6   10.0  185.3 v input790/Y (BUFx2_ASAP7_75t_L)
+                 238.6  238.6   clock network delay (propagated)
+                  10.0  248.6   clock uncertainty
+                   7.7  256.3   library hold time
+                        -71.0   slack (VIOLATED)
+
+The input delay counts from the reference register's early arrival (174.7
+ps, 15 ps ahead of the mean at FF with the 5% derate), the register was one
+of the tree's latest (238.6 ps late arrival), and a falling input meets the
+SDFHx1's 7.7 ps hold time. With the register at the mean, the derates on
+the two clock paths, the 10 ps uncertainty and that hold time still leave
+the inputs 38.5 ps short at FF.
+
+FF, group of the port registers alone (offsets at FF, about 0.70 of SS):
+
+=======  =====  =========  ==================  ==================  ==================  ===========
+offset   mean   reference  inputs worst        flit copy worst     shadow port worst   trace_ready
+(ps)     (ps)   (ps)       (under 10 / cells)  (under 10 / cells)  (under 10 / cells)  hold (ps)
+=======  =====  =========  ==================  ==================  ==================  ===========
+today    190.7  190.6      -71.0 (1106/2631)   +11.3 (0/0)         +10.4 (0/0)         +9.9
+0        189.8  189.6      -38.5 (1106/2203)   -2.0 (34/34)        +10.4 (0/0)         +9.8
+-10      189.8  188.5      -29.7 (1106/2194)   -11.5 (192/192)     +10.4 (0/0)         +8.1
+-14      189.8  188.1      -25.5 (1106/2194)   -15.3 (283/283)     +10.4 (0/0)         +8.0
+-17      189.8  187.8      -22.5 (1106/2185)   -18.2 (360/360)     +10.4 (0/0)         +7.9
+-21      189.8  187.4      -18.8 (1106/1106)   -22.0 (449/453)     +10.4 (0/0)         +7.4
+-24      189.8  187.1      -16.0 (1106/1106)   -24.8 (522/528)     +10.4 (0/0)         +7.1
+-28      189.8  186.6      -12.5 (1106/1106)   -28.6 (623/643)     +10.4 (0/0)         +6.4
+-31      189.8  186.3      -9.1 (1097/1097)    -31.5 (696/733)     +10.4 (0/0)         +6.6
+-35      189.8  185.9      -5.4 (1094/1094)    -35.3 (791/877)     +10.4 (0/0)         +6.1
+=======  =====  =========  ==================  ==================  ==================  ===========
+
+SS, the same group (offsets at SS):
+
+=======  =====  =========  ==================  ==================  ===========  ===========
+offset   mean   reference  inputs worst        flit copy worst     trace_ready  inputs setup
+(ps)     (ps)   (ps)       (under 10 / cells)  (under 10 / cells)  hold (ps)    (ps)
+=======  =====  =========  ==================  ==================  ===========  ===========
+today    273.1  272.9      -71.0 (1106/2194)   +47.7 (0/0)         +50.6        +23.4
+0        272.4  272.1      -47.2 (1106/2194)   +38.7 (0/0)         +50.6        +25.1
+-20      272.4  270.0      -28.7 (1105/1105)   +19.7 (0/0)         +48.1        +26.8
+-30      272.4  269.0      -19.1 (1094/1094)   +10.2 (0/0)         +47.3        +28.0
+-40      272.4  267.9      -8.7 (1088/1088)    +0.7 (7/7)          +47.1        +29.9
+-50      272.4  266.9      +0.2 (1087/1087)    -8.8 (22/22)        +45.5        +30.4
+=======  =====  =========  ==================  ==================  ===========  ===========
+
+The operand registers keep +21.1 ps at FF throughout, the outputs' hold
+rises from +37.3 to +41.1 ps, and the outputs' setup at SS falls from
++220.7 to +213.7 ps. The latest unscheduled register stays at +26.8 ps at FF
+and +20.4 ps at SS from the mean, inside the 50 ps port window. The group
+of 1,106 registers is 7% of the core_clk registers, so the mean and the
+reference move by under 5 ps at every offset, and ``trace_ready`` keeps
+at least +6.1 ps of hold.
+
+Taking the flit copies into the group as well (k of about 0.14) moves the
+lead into the shadow-port registers, whose hold at FF has no room either:
+at -7 ps at FF the shadow-port copies fall to -21.8 ps with 692 under the
+margin, and the inputs still miss by 33.8 ps. That group was not taken
+further (review D1).
+
+The table sets the limits of the approach. No flit input needs a hold
+buffer only where the inputs reach the 10 ps margin at both corners: about
+-60 ps at SS and -47 ps at FF, and -70 ps at SS with the group at the late
+edge of its 10 ps allowance. That is beyond the 50 ps port window, in which
+the port registers must stay without a ``[[timing.offset]]`` entry. Within
+the window every input still needs one delay cell, so the flit inputs
+alone take about 1,100, over the target of 500 for the inputs and the
+copies together. Every picosecond of lead is owed by the flit copy of the
+CRC register, whose hold at FF had +11.3 ps, one delay cell's worth of its
+own bits for each 29 ps. The estimate is least near -21 ps at FF (-30 ps at
+SS): 1,106 cells on the inputs and 453 on the copies, 1,559 in all, against
+2,631 and none today. With the group at the late edge of a 10 ps
+allowance, -40 ps at SS (-28 ps at FF) keeps every input at one cell.
