@@ -1,8 +1,11 @@
 Releases
 ========
 
-Release 1.1.1 is the signed-off form of the 1.1 function: a read of a
-counter clears it in the same cycle, and ``ID`` reads 0x464C4302. It is
+Release 1.2 is the base-layer revision that carries the 1.1 function in
+its source, with the flit port registers clocked early, a shift hold
+floor and a spare-cell pool. Release 1.1.1 is the signed-off form of the
+1.1 function as an ECO: a read of a counter clears it in the same cycle,
+and ``ID`` reads 0x464C4302. It is
 built on the routed 1.0 database, so its placement, clock tree, pins and
 outline are 1.0's. Commit 9ad1abd (tag ``v1.1``) was the candidate of 1.1
 and is not signed off.
@@ -30,6 +33,31 @@ The main line carries no eco/, because the 1.1.1 function is part of the
 source from release 1.2 on. Its counter proof, its ``counter_wrap`` run and
 the proof of the surviving ``flc_regs`` mutant run on the source as ``make
 counter_proof``, ``make counter_wrap`` and ``make mutant_proofs``.
+
+Release 1.2
+-----------
+
+Release 1.2 is a base-layer revision with the function of 1.1.1. The
+counter rule of 1.1.1 is part of the source (rtl/flc_regs.sv), so the
+bench reads its cases from tests/cases/ again and ``ID`` still reads
+0x464C4302. The level, top, modes, clocks, ports, outline, macro and pin
+places and power grid are those of 1.0. Three things change in the base
+layers.
+
+The flit port registers form a third scheduled group, ``ingress_early``,
+30 ps before the unscheduled mean at SS (doc/clock_tree.rst). The flit
+inputs need about half the hold buffers of 1.0. Their budgets still count
+from the mean register arrival, which the group moves by about 2 ps, so a
+chip that meets the 1.0 budgets meets these.
+
+Hold repair works to the same floor in shift as in functional mode. A
+third ECO stage repairs shift hold at both corners after the functional
+rounds, with the nets that functional setup needs held.
+
+The rows carry a pool of 288 spare cells in 24 groups (doc/floorplan.rst,
+section Spare cells), sized to the room left under 53% at the floorplan.
+``make views`` lists each spare cell with its master and place in
+``flc_top.spares.csv`` for the next metal-only change.
 
 Release 1.1.1
 -------------

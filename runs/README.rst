@@ -6,7 +6,8 @@ at the slow corner (SS) for setup and at the fast corner (FF) for hold, with
 ideal clocks before the clock tree. Cell area is the placed design's area
 without the macros, taps included. Overflow and DRC are given once a run
 reaches global and detailed routing. The two trials of commit b4247cc ran
-with its scripts changed as their record describes.
+with its scripts changed as their record describes, and so did the 1.2
+clock tree trials: each names the commit whose scripts it started from.
 
 ==========================  =======  ==================  ========  =========  ==========  ========  ====  =============  ==========================
 run                         commit   stage reached       WNS (ps)  TNS (ps)   hold WNS    overflow  DRC   cell area      record
@@ -43,4 +44,10 @@ seventh full run, 1.1 ECO   9ad1abd  sign-off (open)     +23.9     0          +7
 1.1.1 ECO trial             ae7d0b8  ECO and finish      +23.9     0          +7.8        0         0     9,027          release_1_1_1.rst
 eighth full run, 1.0        fb94625  sign-off            +23.4     0          +2.9        0         0     8,981          release_1_1_1.rst
 eighth full run, 1.1.1 ECO  fb94625  sign-off            +23.9     0          +7.8        0         0     9,027          release_1_1_1.rst
+1.2 tree, no group          f2d3b2a  clock tree          +4.9      0          +9.8        -         -     9,211          release_1_2.rst
+1.2 tree, buffer on tap     73c2339  clock tree          +1.1      0          +9.6        -         -     9,095          release_1_2.rst
+1.2 tree, leaf taps         d09a6d1  clock tree (stop)   -         -          -           -         -     -              release_1_2.rst
+1.2 tree, buffer at tap     d09a6d1  clock tree (fail)   -         -          -           -         -     -              release_1_2.rst
+1.2 tree, repeater, -40 ps  295fa12  clock tree          +9.0      0          +9.7        -         -     9,098          release_1_2.rst
+1.2 tree, repeater, -30 ps  295fa12  clock tree          +9.0      0          +9.7        -         -     9,080          release_1_2.rst
 ==========================  =======  ==================  ========  =========  ==========  ========  ====  =============  ==========================

@@ -112,3 +112,71 @@ own bits for each 29 ps. The estimate is least near -21 ps at FF (-30 ps at
 SS): 1,106 cells on the inputs and 453 on the copies, 1,559 in all, against
 2,631 and none today. With the group at the late edge of a 10 ps
 allowance, -40 ps at SS (-28 ps at FF) keeps every input at one cell.
+
+Building the group
+------------------
+
+Each attempt ran the clock tree stage alone on a placed 1.2 database at 6
+threads: the first two on the placement without the spare pool, the others
+on the placement with it, which the clean run reproduced. Without the
+group, that stage put 2,856 hold
+buffers on the flit inputs (2,423) and the copies (433), 3,076 in all
+(3.41% of the cell area).
+
+**One group buffer on a tree tap (-30 ps).** Each direction's 14 leaf
+buffers hung on one buffer at their centre, tapped on the tree net whose
+arrival gave the offset. Both groups came to the trunk, on the register
+tree's first nets, and their wires there made the whole tree later::
+
+    tree: unscheduled core_clk registers at SS from 236.3 to 303.5 ps, mean 261.4 ps
+    tree: 4 tap drivers strengthened: clkbuf_2_2_0_core_clock_regs delaybuf_26_core_clk clkbuf_regs_0_core_clk clkbuf_0_core_clock
+    ss: unscheduled core_clk registers 9422, mean 292.5 ps, spread 261.9 to 333.9 ps, skew 72.0 ps
+    ss: ingress_early 1106 pins, written -30 ps (-30.0 here), measured -29.5 ps (-38.8 to -20.0)
+    ff: ingress_early 1106 pins, written -30 ps (-21.2 here), measured -18.4 ps (-26.0 to -11.3)
+
+The flit inputs took 1,157 and the copies 738 (633 on the flit copy of
+the CRC register), 1,895 in all. The insertion delay of 333.9 ps and the
+skew of 72 ps left too little of the 350 ps and 80 ps limits for routing,
+which added about 22 ps of insertion in 1.0.
+
+**A tree tap for each leaf (-40 ps).** Each leaf buffer took the tree net
+near it whose arrival gave the offset, at 0.3 ps a micrometre of distance
+in the choice. The nets with early enough arrivals lie far from the west
+strip, and after six rounds of sizing the leaves were still apart::
+
+    schedule ingress_early: leaf errors -0.5 to +51.9 ps
+
+The stage was stopped there.
+
+**A group buffer beside its tap.** The group buffer stood beside the
+tapped net's driver, to keep the group's wire off the tree net. It then
+drove 200 um of wire and 14 leaves, and no size brought the group within
+65 ps of the offset, so the stage stopped on its own check::
+
+    Error: cts.tcl, 477 schedule dn_ingress_early: the nearest taps and cells leave +65.1 ps
+
+**A repeater at the tap, -40 ps and -30 ps.** The group buffer stays at
+the leaves' centre and an SLVT BUFx24 beside the tap's driver feeds it, so
+the tree net sees one input. At -40 ps the group reached its offset at SS
+but not at FF, where the mostly wire path speeds up less than the tree::
+
+    ss: ingress_early 1106 pins, written -40 ps (-40.0 here), measured -40.1 ps (-50.2 to -30.8)
+    ff: ingress_early 1106 pins, written -40 ps (-28.3 here), measured -17.9 ps (-25.8 to -8.3)
+
+At -30 ps both corners came near the offset and the tree kept its shape::
+
+    ss: unscheduled core_clk registers 9445, mean 273.4 ps, spread 246.8 to 306.4 ps, skew 59.6 ps
+    ss: ingress_early 1106 pins, written -30 ps (-30.0 here), measured -33.0 ps (-39.5 to -26.0)
+    ff: ingress_early 1106 pins, written -30 ps (-21.2 here), measured -16.6 ps (-24.5 to -8.7)
+    [INFO RSZ-0032] Inserted 1792 hold buffers.
+      input port, flit                           1240    126.6 um2   1.42% of logic cells
+      flit copy, crc_check                        176     18.0 um2   0.20% of logic cells
+      flit copy, shadow port                      130     13.3 um2   0.15% of logic cells
+      flit copy, operand                            1      0.1 um2   0.00% of logic cells
+    FAIL  flit hold buffers: 1547 on the flit inputs and the flit copies behind them, at most 500
+
+That is the flow's form: 1,547 hold buffers on the inputs and copies
+against 2,856 without the group, and 1,792 in all (2.01%). The FF offset
+comes out 4.6 ps short of its scaled target and the latest members 12.5 ps
+late of it, so 134 inputs still took two cells. The target of 500 is not
+reached, for the cause that the what-if shows.
