@@ -41,21 +41,21 @@ core_clk registers at the slow corner. The reasons for the two groups are
 given in the specification (Gorinchem-FLC specification, section Clock
 schedule).
 
-================  =========  ===========================================================
-group             offset     how it is built
-================  =========  ===========================================================
-``sram_early``    -120 ps    one SLVT buffer beside each macro's clock pin, fed from an
-                             SLVT BUFx24 on the root net: one for the south row beside
-                             the root buffer, whose wire runs into an SLVT BUFx16f
-                             repeater among that row's macros, and one for each half
-                             of the north row beside the register tree's first buffer
-``decode_early``  -50 ps     one buffer for each direction's 21 registers, at their
-                             centre, fed from the tree net whose arrival gives the offset
-``ingress_early`` -30 ps     for each direction, 14 SLVT leaf buffers of about 40 port
-                             registers each, driven by one group buffer at their
-                             centre, which an SLVT BUFx24 repeater beside the tapped
-                             tree net's driver feeds
-================  =========  ===========================================================
+=================  =========  ===========================================================
+group              offset     how it is built
+=================  =========  ===========================================================
+``sram_early``     -120 ps    one SLVT buffer beside each macro's clock pin, fed from an
+                              SLVT BUFx24 on the root net: one for the south row beside
+                              the root buffer, whose wire runs into an SLVT BUFx16f
+                              repeater among that row's macros, and one for each half
+                              of the north row beside the register tree's first buffer
+``decode_early``   -50 ps     one buffer for each direction's 21 registers, at their
+                              centre, fed from the tree net whose arrival gives the offset
+``ingress_early``  -30 ps     for each direction, 14 SLVT leaf buffers of about 40 port
+                              registers each, driven by one group buffer at their
+                              centre, which an SLVT BUFx24 repeater beside the tapped
+                              tree net's driver feeds
+=================  =========  ===========================================================
 
 ``ingress_early`` holds the flit port registers (``u_dn_ingress`` and
 ``u_up_ingress``, 553 registers a direction). The flit inputs have a

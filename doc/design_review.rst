@@ -260,11 +260,13 @@ D1   Moving the flit copy of the CRC register    serious   The shadow-port and o
      so the inputs' lead moves into those                                                              ``flit copy``)
      copies and their buffers alone would be
      twice the target of 500.
-D2   "At most one buffer per input" allows       serious   The offset is set so that an input needs    ``ingress_early`` offsets at SS and
-     1,106 buffers against a target of 500,                no more than the least buffering at FF      FF from the final database, held to
-     and a 20 ps allowance lets the group sit              with the group at the late edge of a        10 ps (scripts/check_clocks.tcl);
-     late enough at the far ends of the west               10 ps allowance.                            hold buffers on the flit inputs by
-     strip to cost one more buffer an input.                                                           class
+D2   "At most one buffer per input" allows       serious   The what-if found no offset inside the      ``ingress_early`` offsets at SS and
+     1,106 buffers against a target of 500,                port window at which the inputs need no     FF from the final database, with the
+     and a 20 ps allowance lets the group sit              buffer. The offset (-30 ps) is where the    members against the 10 ps allowance
+     late enough at the far ends of the west               inputs and copies together need least,      (scripts/check_clocks.tcl); hold
+     strip to cost one more buffer an input.               and the members are reported against a      buffers on the flit inputs by class;
+                                                           10 ps allowance. The target of 500 stands   signoff/pending
+                                                           missed.
 D3   The port budgets count from the mean        serious   The what-if takes the input buffers out,    what-if table with the mean and the
      arrival, which moves by kD when k of the              moves the latency and reads the             reference arrival at each offset;
      registers move by D. A what-if that keeps             constraints again. kD stays under about     signoff ``clocks`` port window and
