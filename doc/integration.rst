@@ -206,11 +206,31 @@ Release 1.1.1
 -------------
 
 Release 1.1.1 keeps the 1.0 outline, pins, pin order, clock tree and power
-grid, so you place and connect it as 1.0. Its views are in
-``build/flc_eco/views/`` after ``make eco_views``, which runs the same view
-check on them. The mean register arrivals of the clean run of commit
+grid, so you place and connect it as 1.0. At its commit (fb94625), its
+views are in ``build/flc_eco/views/`` after ``make eco_views``, which runs
+the same view check on them. The mean register arrivals of the clean run of commit
 fb94625 match 1.0's within 0.1 ps, so the reference arrivals above hold.
 Only the counters change for software: a read clears, and ``ID`` reads
 0x464C4302 (the Gorinchem-FLC interface, section Register map). The 1.1
 candidate (commit 9ad1abd) has the same function and views of the same
 form, but is not signed off.
+
+Release 1.2
+-----------
+
+Release 1.2 keeps the 1.0 outline, pins, pin order, macro places and power
+grid, so you place and connect it as 1.0. Its function is that of 1.1.1.
+
+The flit port registers are clocked about 30 ps before the mean register
+arrival at SS and about 21 ps before it at FF (the ``ingress_early`` group
+in doc/clock_tree.rst). The flit inputs' budgets still count from the mean
+arrival, through the same reference register, and the group moves that
+mean by about 2 ps. At the pins you see the group in the timing models:
+each flit input's setup arc is longer and its hold arc shorter than in 1.0
+by about the group's offset, because the models are written from the
+routed database with its clock tree. Nothing changes for the chip's tree,
+which delivers ``core_clk`` to the pin as before.
+
+The views carry two additions. The spare-cell list ``flc_top.spares.csv``
+names each spare cell with its master and place, for a metal-only change,
+and the abstract and the GDS hold the spare cells as placed cells.

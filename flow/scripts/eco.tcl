@@ -81,6 +81,24 @@ proc ingress_errors {} {
     return $errors
 }
 
+# Errors of each direction's ingress_early group buffer, from the mean
+# arrival of all its registers
+proc ingress_group_errors {} {
+    set unscheduled [unscheduled_pins]
+    set means [lmap corner {ss ff} {lindex [arrival_spread $unscheduled $corner] 0}]
+    set errors [dict create]
+    foreach direction {dn up} {
+        set pins [get_pins -of_objects [get_cells u_${direction}_ingress.*] -filter "name == CLK"]
+        set pair {}
+        foreach corner {ss ff} mean $means {
+            set target [expr {$::env(FLC_INGRESS_OFFSET) * $mean / [lindex $means 0]}]
+            lappend pair [expr {[lindex [arrival_spread $pins $corner] 0] - $mean - $target}]
+        }
+        dict set errors ${direction}_ingress_early_buffer $pair
+    }
+    return $errors
+}
+
 proc worst_error {pair} {
     return [tcl::mathfunc::max {*}[lmap error $pair {expr {abs($error)}}]]
 }
@@ -92,8 +110,11 @@ proc worst_error {pair} {
 # from its offset at either corner gets its buffer sized a step at a time,
 # while that brings the worse of its two errors down. The buffers change
 # footprint, so this runs inside the repair below.
-# The ingress_early leaves drive 40 registers each and keep to buffers, so
-# that their clock pins keep a sharp edge.
+# Each direction's ingress_early group buffer is sized first, delay cells
+# included, since its path is mostly wire and the extracted wires move the
+# whole group: on the routed database of the first 1.2 run it stood 17 ps
+# early of its offset at SS. The leaves drive 40 registers each and keep to
+# buffers, so that their clock pins keep a sharp edge.
 set macro_cells {BUFx24 BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67}
 set ingress_cells {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2}
 proc trim_buffers {measure cells} {
@@ -207,6 +228,7 @@ if {$setup_wns < 0 || $hold_wns < $hold_floor || $electrical > 0 || [dict size $
     # Repair
     global_route -start_incremental
     puts "eco: [trim_buffers macro_errors $::macro_cells] sram_early buffers sized again"
+    puts "eco: [trim_buffers ingress_group_errors $::macro_cells] ingress_early group buffers sized again"
     puts "eco: [trim_buffers ingress_errors $::ingress_cells] ingress_early leaves sized again"
 
     # Split the slow leaf clock nets
