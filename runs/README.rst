@@ -50,4 +50,5 @@ eighth full run, 1.1.1 ECO  fb94625  sign-off            +23.9     0          +7
 1.2 tree, buffer at tap     d09a6d1  clock tree (fail)   -         -          -           -         -     -              release_1_2.rst
 1.2 tree, repeater, -40 ps  295fa12  clock tree          +9.0      0          +9.7        -         -     9,098          release_1_2.rst
 1.2 tree, repeater, -30 ps  295fa12  clock tree          +9.0      0          +9.7        -         -     9,080          release_1_2.rst
+ninth full run, 1.2         295fa12  ECO round 2 (fail)  -8.5      -30.8      -18.1       0         0     9,214          release_1_2.rst
 ==========================  =======  ==================  ========  =========  ==========  ========  ====  =============  ==========================

@@ -180,3 +180,66 @@ against 2,856 without the group, and 1,792 in all (2.01%). The FF offset
 comes out 4.6 ps short of its scaled target and the latest members 12.5 ps
 late of it, so 134 inputs still took two cells. The target of 500 is not
 reached, for the cause that the what-if shows.
+
+First clean run
+---------------
+
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` ran in a fresh clone of
+commit 295fa12 with an empty ``build/`` and ``HOME`` from 10:25 UTC. The
+stages up to the first ECO round passed, with the clock tree stage's
+figures equal to those of the last attempt above:
+
+==================  =========  ===========  ==========  ===========  ========  ==========
+stage               WNS SS     TNS SS       hold FF     hold cells   overflow  elapsed
+==================  =========  ===========  ==========  ===========  ========  ==========
+clock tree          +9.0 ps    0            +9.7 ps     2.01%        -         1,946 s
+global route        +2.4 ps    0            +9.7 ps     2.32%        0         757 s
+detailed route      -58.8 ps   -510.6 ps    -11.8 ps    2.32%        0 DRC     2,152 s
+first ECO round     -8.5 ps    -30.8 ps     -18.1 ps    2.77%        0 DRC     3,164 s
+==================  =========  ===========  ==========  ===========  ========  ==========
+
+The second ECO round stopped at once::
+
+    eco: sram_early members centred +6.7 ps from their offsets
+    eco: worst sram_early member 18.5 ps from its offset
+    Error: eco.tcl, 160 divide by zero
+    make[1]: *** [flow/flow.mk:155: .../build/flc/10_eco.odb] Error 1
+
+The first round had moved the registers of ten ``ingress_early`` leaves,
+all 40 of some, to copies of their leaf buffers, because they saw over
+60 ps of clock slew at SS::
+
+    eco: 39 clock pins of up_ingress_early_leaf_8_clock moved to up_ingress_early_leaf_8_split
+    eco: 40 clock pins of up_ingress_early_leaf_7_clock moved to up_ingress_early_leaf_7_split
+
+The clock tree stage and the first round had sized those leaves down to
+BUFx4 to delay them, and the second round's measure of each leaf, which
+took the registers on its net, found a leaf with none. With the make
+target failed, ``make signoff`` still ran the formal targets, which passed
+(counter proof, ``counter_wrap`` with its saturating control, both mutant
+proofs with their controls); no sign-off ran.
+
+After routing the group stood 17 ps early of its offset at SS (members
+-59.3 to -38.1 ps from the unscheduled mean), since its long wire
+extracts faster than its estimate, and the leaves' sizing in the first
+round left them 9 to 19 ps early. The first round also left the
+unscheduled registers 80.5 ps apart at SS, where routing had left 60.0
+ps: the 37 registers of one leaf net (``clknet_leaf_30_core_clock_regs``,
+spread from the retry mirror to a comparator) came 28 ps later than before
+the round.
+
+Three changes followed. The ECO rounds find each leaf from its registers,
+so a copy is measured too. Each direction's group buffer is sized first,
+delay cells included, and the leaves keep to BUFx6f and stronger, at the
+clock tree stage as in the ECO. The schedule report takes the group by its
+registers. The same first round with the group buffers sized first, run on
+the clean run's routed database, brought the leaves to -9.2 to +5.6 ps
+from the offset at SS::
+
+    eco: dn_ingress_early_buffer BUFx12f_ASAP7_75t_SL, SS -15.1 ps, FF -2.0 ps from the offset
+    eco: dn_ingress_early_buffer as BUFx8_ASAP7_75t_SL, SS -1.5 ps, FF +4.2 ps
+    eco: up_ingress_early_buffer as BUFx5_ASAP7_75t_SL, SS -6.7 ps, FF -5.8 ps
+    ss: ingress_early 891 pins, written -30 ps (-30.0 here), measured -32.7 ps (-39.2 to -24.4)
+
+Its schedule report still counted only the 891 registers left on the
+leaves' own nets, and its skew at SS was 80.5 ps as in the clean run.

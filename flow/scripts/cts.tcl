@@ -450,7 +450,9 @@ foreach direction {dn up} {
 # with early enough arrivals lay too far away.
 set ingress_offset $::env(FLC_INGRESS_OFFSET)
 set ingress_cluster 40
-set ingress_cells {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2}
+# The leaves keep to BUFx6f and stronger, so that their 40 clock pins keep a
+# sharp edge, and the group buffer gives the offset.
+set ingress_cells {BUFx12f BUFx10 BUFx8 BUFx6f}
 set ingress_leaves {}
 foreach direction {dn up} {
     set pins [get_pins -of_objects [get_cells u_${direction}_ingress.*] -filter "name == CLK"]

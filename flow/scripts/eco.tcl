@@ -65,18 +65,24 @@ proc macro_errors {} {
 
 # Errors of the ingress_early leaves against the offset, at SS and FF, from
 # the mean arrival of each leaf's registers
+# The leaves are found from the registers, because the first round can move
+# all the registers of a slow leaf to a copy of it.
 proc ingress_errors {} {
     set unscheduled [unscheduled_pins]
     set means [lmap corner {ss ff} {lindex [arrival_spread $unscheduled $corner] 0}]
+    set leaves [dict create]
+    foreach pin [get_pins -of_objects [get_cells {u_dn_ingress.* u_up_ingress.*}] -filter "name == CLK"] {
+        set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+        dict lappend leaves [get_full_name $driver] $pin
+    }
     set errors [dict create]
-    foreach leaf [get_cells *_ingress_early_leaf_*] {
-        set pins [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $leaf]/Y]] -filter "direction == input"]
+    dict for {leaf pins} $leaves {
         set pair {}
         foreach corner {ss ff} mean $means {
             set target [expr {$::env(FLC_INGRESS_OFFSET) * $mean / [lindex $means 0]}]
             lappend pair [expr {[lindex [arrival_spread $pins $corner] 0] - $mean - $target}]
         }
-        dict set errors [get_full_name $leaf] $pair
+        dict set errors $leaf $pair
     }
     return $errors
 }
@@ -114,9 +120,10 @@ proc worst_error {pair} {
 # included, since its path is mostly wire and the extracted wires move the
 # whole group: on the routed database of the first 1.2 run it stood 17 ps
 # early of its offset at SS. The leaves drive 40 registers each and keep to
-# buffers, so that their clock pins keep a sharp edge.
+# BUFx6f and stronger, since in that run ten leaves sized down to BUFx4
+# gave their registers over 60 ps of clock slew at SS.
 set macro_cells {BUFx24 BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2 HB1xp67 HB2xp67 HB3xp67 HB4xp67}
-set ingress_cells {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2}
+set ingress_cells {BUFx12f BUFx10 BUFx8 BUFx6f}
 proc trim_buffers {measure cells} {
     set trimmed 0
     dict for {buffer pair} [$measure] {

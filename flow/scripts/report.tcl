@@ -94,7 +94,7 @@ proc arrival_spread {pins corner} {
 proc write_schedule {file} {
     set report [open $file w]
     set groups [dict create sram_early {-120.0 *_sram_early_clock*} decode_early {-50.0 *_decode_early_clock*} \
-        ingress_early [list $::env(FLC_INGRESS_OFFSET) *_ingress_early_leaf_*_clock]]
+        ingress_early [list $::env(FLC_INGRESS_OFFSET) {}]]
     foreach corner {ss ff} {
         set unscheduled [unscheduled_pins]
         lassign [arrival_spread $unscheduled $corner] mean least greatest
@@ -105,7 +105,13 @@ proc write_schedule {file} {
         }
         dict for {group setting} $groups {
             lassign $setting offset pattern
-            set pins [get_pins -of_objects [get_nets $pattern] -filter "direction == input"]
+            # ingress_early is found by its registers, since the ECO can
+            # move some of them to copies of their leaf buffers
+            if {$pattern eq ""} {
+                set pins [get_pins -of_objects [get_cells {u_dn_ingress.* u_up_ingress.*}] -filter "name == CLK"]
+            } else {
+                set pins [get_pins -of_objects [get_nets $pattern] -filter "direction == input"]
+            }
             lassign [arrival_spread $pins $corner] group_mean group_least group_greatest
             set target [expr {$offset * $mean / $slow_mean}]
             puts $report [format "%s: %-12s %3d pins, written %+.0f ps (%+.1f here), measured %+.1f ps (%+.1f to %+.1f), members %+.1f to %+.1f ps from it" \

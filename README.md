@@ -9,11 +9,16 @@ and sends selected 128-bit message records out of a 256-bit trace port with
 four trigger pins. Configuration and error counters are reached over an
 AHB-Lite slave on a 400 MHz clock.
 
-Release 1.1.1 changes one rule: a read of a counter returns it and clears
-it in the same core_clk cycle, so the reads add up to the events, and `ID`
-reads 0x464C4302. It is built as a functional ECO on the routed 1.0
-database (eco/, doc/release.rst), which keeps the 1.0 placement, clock
-tree, pins and outline. It has the function of the 1.1 candidate.
+Release 1.2, the current line, is a base-layer revision with the function
+of release 1.1.1 in its source: a read of a counter returns it and clears
+it in the same core_clk cycle, and `ID` reads 0x464C4302. It clocks the
+flit port registers early as a scheduled group, `ingress_early`, to cut
+the flit inputs' hold buffers, repairs hold in shift to the same floor as
+in functional mode, and carries a pool of 288 spare cells for the next
+metal-only change (doc/release.rst). Level, top, modes, clocks, ports,
+outline, macro and pin places and the power grid are those of 1.0.
+Release 1.1.1 was built as an ECO on the routed 1.0 database and rebuilds
+from its own commit.
 
 ![Routed layout](doc/images/routed.png)
 
@@ -25,32 +30,33 @@ keep-out in the south-west corner. The macros have no layout in the kit and
 are drawn as their outlines.
 
 **Status: release 1.0 signed off (commit b00e2b6, tag `v1.0`); release
-1.1.1 signed off (commit fb94625, tag `v1.1.1`).** `make signoff THREADS=8
-SIGNOFF_ARGS=--record`, run without a break in a fresh clone of commit
-fb94625 with an empty `build/` and `HOME` (03:00 to 07:11 UTC,
-runs/release_1_1_1.rst), rebuilt 1.0 to the same final DEF, byte for
-byte, as the clean runs of b00e2b6 and 9ad1abd and ended in SIGNOFF PASS
-flc. It then built release 1.1.1 on that database and ended in SIGNOFF
-PASS flc_eco. The project's own scripts passed on both final databases,
-with the clock comparison, the counter proof and the `counter_wrap` run on
-1.1.1, and the 1.1.1 clock figures match 1.0's within 0.1 ps. Figures
-below come from that run. The commits after fb94625 change only records,
-documents and pictures.
+1.1.1 signed off (commit fb94625, tag `v1.1.1`); release 1.2 not signed
+off.** The signed-off figures below come from the clean run of fb94625
+(03:00 to 07:11 UTC, runs/release_1_1_1.rst), which rebuilt 1.0 to the
+same final DEF as the clean run of b00e2b6 and ended in SIGNOFF PASS flc
+and SIGNOFF PASS flc_eco with the project's own scripts passed.
+
+The first clean run of release 1.2 (commit 295fa12, `make signoff
+THREADS=8 SIGNOFF_ARGS=--record` in a fresh clone with an empty `build/`
+and `HOME`, from 10:25 UTC) passed every stage up to the first ECO round
+and stopped in the second, on a leaf whose registers the first round had
+moved to a copy (runs/release_1_2.rst). No sign-off ran on it. The later
+commits mend the ECO's measure of the group and size the group before its
+leaves. The 1.2 figures below are from that run's stages and from the
+attempts in runs/release_1_2.rst, and none is signed off.
 
 Commit 9ad1abd (tag `v1.1`) is the 1.1 candidate, with the same function.
 It is not signed off: its clean run ended in SIGNOFF OPEN flc_eco, because
 `equiv` left four CRC check registers undecided against a flat synthesis
-of the patched RTL (runs/release_1_1.rst). 1.1.1 compares the ECO netlist
-with the 1.0 synthesis in which only the changed registers' cones come
-from the patched RTL's synthesis, repairs the ECO's nets a fifth under the
-slew limit, and adds the `counter_wrap` run (runs/release_1_1_1.rst).
+of the patched RTL (runs/release_1_1.rst).
 
 ![Routed layout of release 1.1.1](doc/images/routed_1_1.png)
 
 The 1.1.1 picture is drawn the same way from the 1.1.1 DEF of the clean run
 of fb94625. The 470 patch cells lie within 1.2 um of the counters and the mailbox registers
 (about x = 118 to 144 um, y = 82 to 161 um), too small to show at this
-scale.
+scale. doc/images/spares.png shows the placed 1.2 design with its spare
+groups marked (doc/floorplan.rst, section Spare cells).
 
 ## RTL freeze
 
@@ -97,7 +103,7 @@ whose 1.0 part repeated the 1.0 figures.
 | core_clk skew outside the groups | at most 80 ps | 55.8 ps at SS, 58.4 ps at FF | 55.8 ps at SS, 58.4 ps at FF | scripts/check_clocks.tcl |
 | `sram_early` offset | -120 ps within 20 ps | mean -117.2 ps, members -124.4 to -103.7 ps at SS; -80.3 ps, members -88.2 to -70.1 ps at FF (target -83.8 ps) | mean -117.2 ps, members -124.4 to -103.6 ps at SS; -80.3 ps, members -88.2 to -70.1 ps at FF | scripts/check_clocks.tcl |
 | `decode_early` offset | -50 ps within 20 ps | -45.2 ps (-49.5 to -40.9) at SS, -33.7 ps at FF (target -34.9 ps) | -45.2 ps (-49.5 to -40.9) at SS, -33.7 ps at FF | scripts/check_clocks.tcl |
-| clock figures against 1.0 | within 1 ps | - | largest difference 0.1 ps over 14 figures | scripts/compare_clocks.py |
+| clock figures against 1.0 | within 1 ps | - | largest difference 0.1 ps over 14 figures | scripts/compare_clocks.py at fb94625 |
 | port registers | within 50 ps of the mean | 33.9 ps at SS, 29.3 ps at FF (core_clk) | 33.9 ps at SS, 29.3 ps at FF | signoff `clocks` |
 | clock-pin slew | 60 ps at TT | 50.7 ps | 50.8 ps | signoff `clocks` |
 | slew | 320 ps | 0 pins over, worst 284.4 ps at SS | 0 pins over, worst 284.4 ps at SS (the same 1.0 pin) | signoff `electrical` |
@@ -110,10 +116,24 @@ whose 1.0 part repeated the 1.0 figures.
 | static IR drop | at most 2% per rail | 1.36% on VDD, 1.37% on VSS at 96.4 mW | 1.36% on VDD, 1.37% on VSS at 96.4 mW | signoff `ir`, doc/power_grid.rst |
 | power | (no limit) | 96.4 mW at SS on the workload, macros at 35 mW as stated | 96.4 mW at SS on the workload | signoff `power` |
 
+Release 1.2 so far, from the stages of the clean run of 295fa12 and the
+attempts in runs/release_1_2.rst (none of it signed off):
+
+| target | limit | 1.0 (b00e2b6) | 1.2 so far | run |
+|---|---|---|---|---|
+| hold buffers on the flit inputs and the copies behind them | at most 500 | 2,789 (2,500 on the inputs) | 1,547 (1,240 on the inputs) at the clock tree stage; 2,856 there without the group | scripts/check_area.tcl |
+| hold buffers | under 10% of cell area | 3.41% | 2.01% at the clock tree stage, 2.77% after the first ECO round | scripts/check_area.tcl, stage figures |
+| `ingress_early` offset | -30 ps within 20 ps (10 ps allowance) | - | at the clock tree stage -33.0 ps (-39.5 to -26.0) at SS and -16.6 ps (-24.5 to -8.7) at FF against -21.2; after routing -47.3 ps and -28.2 ps | stage schedule reports |
+| core_clk skew outside the groups | at most 80 ps | 55.8 ps | 59.6 ps at the clock tree stage, 60.0 ps after routing, 80.5 ps after the first ECO round | stage schedule reports |
+| clock insertion delay | at most 350 ps | 321.1 ps | 306.4 ps at the clock tree stage, 322.4 ps after the first ECO round | stage schedule reports |
+| spare cells | a pool of about 1% of the cells | none | 288 cells in 24 groups (8 over `flc_regs`, the mailbox and the AHB slave), 0.54% of the cells | flow/scripts/spare_cells.tcl, doc/floorplan.rst |
+| utilization at floorplan | 53% | 52.80% | 53.00% with the pool (52.92% without) | scripts/check_area.tcl |
+| shift hold floor | 5 ps at FF | +2.9 ps (sign-off) | on the 1.0 ECO database the shift stage took the flow's figure from +5.5 ps to +10.0 ps with 8 buffers | flow/scripts/eco_shift.tcl |
+
 ## What is closed and what is open
 
 Closed with the runs in runs/: the specification, interface and review
-table; the RTL, frozen; the reference model, generated cases and Murphi
+table; the RTL, frozen and changed once since for review entry F28; the reference model, generated cases and Murphi
 models; the testbench with 99.0% line and 98.2% branch coverage; the
 constraints of both modes; every flow stage from synthesis to GDS, with the
 hand-off views (GDS, abstract LEF, Liberty, netlist, SPEF and the SDC of
@@ -121,53 +141,54 @@ both modes) from `make views`; and sign-off of release 1.0, with every
 check of `signoff run signoff/flc.toml` passed in both modes and the
 project's own scripts passed.
 
-For release 1.1.1: the patches of the RTL, model, bench, cases and
-four-state bench in eco/, with the bench at 99.0% of lines and 98.2% of
-branches and 29 of 30 and 19 of 20 mutants caught; the ECO stages from the
-1.0 final database to GDS, with 515 cells added, none moved or removed, and
-the 1.0 placement, clock tree, pins, pin order and outline kept; the golden
-netlist of its equivalence check; the views of the 1.1.1 database and their
-check; and sign-off, with every check of `signoff run signoff/flc_eco.toml`
-passed and the project's own scripts passed.
+For release 1.1.1, at its commit fb94625: the patches in eco/, the ECO
+stages from the 1.0 final database to GDS with 515 cells added and the 1.0
+placement, clock tree, pins, pin order and outline kept, the golden
+netlist of its equivalence check, its views, and sign-off with every check
+of `signoff run signoff/flc_eco.toml` and the project's own scripts
+passed.
+
+For release 1.2: the 1.1.1 function in the source, with the bench, macro
+models, four-state bench and cases equal to the locked 1.1.1 bench, and
+CI's `signoff run --only lock,design,bench,mutants,coverage` passing on
+it; the counter proof, the `counter_wrap` run and the mutant proofs in
+formal/, on the folded RTL, each with its control refuted; the flit input
+hold what-if; the `ingress_early` group in the clock tree stage; the
+shift hold stage; the spare pool with its list in the views; and review
+entries D1 to D5 (doc/design_review.rst).
 
 Open:
 
+- Release 1.2 has no final database yet. Its first clean run stopped in
+  the second ECO round (runs/release_1_2.rst), and the mended ECO has run
+  only its first round on that run's routed database.
+- The hold-buffer target on the flit inputs and the copies behind them
+  (500) is missed: 1,547 at the clock tree stage after five attempts, and
+  it stands in signoff/pending. A port register at the mean still misses
+  hold by 38.5 ps at FF against the 0 ps minimum input delay, no offset
+  inside the 50 ps port window leaves an input without a delay cell, and
+  each ps of lead then falls on the flit copy of the CRC register.
+- After routing, the group's long wire brought it 17 ps early of its
+  offset at SS (members to -59.3 ps from the unscheduled mean, beyond the
+  50 ps port window until the ECO sizes the group buffers). The ECO's
+  measure of the group after that sizing is from its first round only.
+- The first ECO round left the unscheduled core_clk registers 80.5 ps
+  apart at SS (limit 80), with one leaf net 28 ps later than after
+  routing. Its cause is not found yet.
 - The bench cannot bring a counter to 0xFFFFFFFF (2^32 events would take
   over an hour of simulation). The `counter_wrap` run (`make
   counter_wrap`) simulates the read there with `FLITS_DN` and
   `CRC_ERR_DN` preloaded by a back-door write, outside the sign-off bench
   and gate simulation, and `make counter_proof` proves every counter's
   reads from any start state on rtl/flc_regs.sv.
-- `rtl` still leaves the four CRC check registers, among 45 compare
-  points, on 64 random runs of 20,000 cycles against the patched RTL, as it
-  does for 1.0 (41 points). `equiv` proves them against the golden.
+- `rtl` leaves the four CRC check registers on 64 random runs of 20,000
+  cycles, as it does for 1.0 and 1.1.1.
 - No second clean run of fb94625.
-- The flit inputs keep 2,500 of the 3,082 hold buffers. Their minimum
-  input delay is 0 ps from the mean register arrival, and the flit port
-  registers are among the tree's latest clock pins, so each needs 30 to
-  40 ps of delay at FF. Moving their leaves earlier was not tried.
-- The macro clock schedule is not fixed at its cause. The `sram_early`
-  members lie -4.4 to +16.3 ps from their offset at SS and -4.4 to
-  +13.7 ps at FF, against about 10 ps aimed at and 20 allowed. The fifth run
-  had -5.3 to +7.0 ps and +3.7 to +16.2 ps, so FF improved and SS did not,
-  and the worst member is as far off as before. The latest at SS is the up
-  row's slot 0 macro, behind the new repeater, and at FF the dn CRC and
-  sequence macro, whose path is mostly wire.
-  The ECO centres the members by swapping the register tree's head
-  buffers to LVT, and both of its single-load head buffers were swapped
-  with the members still off centre. Its size trim stops at the first
-  size that does not help, and the buffer list is not in order of delay
-  (on the up row's slot 0 macro BUFx5 came later than BUFx4f), so it left
-  members that a wider search could have moved.
-- Hold in shift at FF is +2.9 ps in 1.0, which flat timing at the chip can
-  use up. The 1.0 ECO's 5 ps hold floor is judged in functional mode only.
-  The 1.1 ECO repairs hold in both modes and has +7.8 ps in shift
-  at FF, but it keeps its hold buffers off the 2,361 nets with less than
-  100 ps of functional setup slack.
+- The macro clock schedule is not fixed at its cause: the `sram_early`
+  members of the north row stand 10 to 18 ps late of their offset after the
+  ECO's trunk swaps, in 1.0 and in 1.2 alike.
 - The timing models carry no OCV derates, so through them the block looks
   better on setup and hold than in its own sign-off (doc/integration.rst).
-- The 1.0 parts of the clean runs of 9ad1abd and fb94625 repeated the
-  offsets of b00e2b6's run.
 
 The two mutants that survive the bench (29 of 30 and 19 of 20 caught,
 against 26 and 14 required) are proved equivalent to the design at the
@@ -176,21 +197,16 @@ and every control refuted), in functional mode with 2 to 3 core_clk cycles
 per hclk cycle, from the first release of both resets. Sign-off's mutant
 check still counts them as survivors. The 1.1 bench leaves the same two.
 `make mutant_proofs` runs on the folded flc_regs of release 1.2 (1 min
-52 s at 4 threads, both proofs passed and every control refuted).
+52 s at 4 threads, both proofs passed and every control refuted), and
+passed again in the first 1.2 clean run.
 
 The Murphi models of the retry rules are run by `make model` outside CI.
 
 ## Limits of release 1.0
 
 Release 1.0 carries no spare cells, so any change of its logic needs new
-cells in the base layers, as release 1.1 did. The next base-layer release
-should carry them: a spare group about every 40 um over the standard-cell
-rows, and a denser pool over the register file and the mailbox (about x =
-115 to 145 um, y = 80 to 160 um in the 1.0 layout), where register changes
-land. Each group would hold NAND2, NOR2, AND2, OR2, XOR2, AO22, OAI21, two
-inverters, a buffer and one scan flop, with the inputs tied, the gates
-dont_touch and the flop left free, since a dont_touch flop stops the clock
-tree builder. About 1% of the cells would serve for a pool of that kind.
+cells in the base layers, as release 1.1 did. Release 1.2 carries the pool
+(doc/floorplan.rst, section Spare cells).
 
 ## Using it
 
@@ -205,7 +221,7 @@ project's sign-off), OpenROAD and OpenSTA, OpenROAD-flow-scripts in
 | `make signoff` | the whole flow to GDS, the hand-off views, `signoff run signoff/flc.toml` (every check, both modes, SS, TT and FF) and the project's own scripts, then `make counter_proof`, `make counter_wrap` and `make mutant_proofs`, each reported as pass or FAIL; `SIGNOFF_ARGS=--record` renews runs/signoff.csv |
 | `make place` | synthesis and the flow stages through detailed placement into `build/flc/` |
 | `make check_floorplan` | holds the placed design to the floorplan and scan targets |
-| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the stages after placement, each saving its database in `build/flc/`; `eco` runs both ECO rounds |
+| `make cts`, `make grt`, `make route`, `make eco`, `make finish` | the stages after placement, each saving its database in `build/flc/`; `eco` runs both functional ECO rounds and the shift hold stage |
 | `make signoff_scripts` | the project's own checks on the final database: clocks and schedule, area shares and hold buffers by class, scan shift, four-state reset simulation, worst paths by class |
 | `make views` | the hand-off views from the final database into `build/flc/views/` (GDS, abstract LEF, Liberty for func at SS, TT and FF and for shift at SS and FF, netlist, SPEF, SDC of both modes), then the view check |
 | `make power_sources` | regenerates signoff/flc.sources.toml, the supply feed points at the chip's M8 crossings, from the power grid |
