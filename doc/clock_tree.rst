@@ -121,9 +121,13 @@ root. Each swap makes every register behind it about 4 ps later at SS and
 Each member still more than 5 ps from its offset at either corner then
 has its buffer sized a step at a time, while that brings the worse of its
 two errors down, and its nets are routed again. The ``ingress_early``
-leaf buffers are sized the same way, from the mean arrival of each leaf's
-registers, among buffers only, so that their 40 clock pins keep a sharp
-edge.
+groups are sized the same way: first each direction's group buffer, delay
+cells included, from the mean arrival of all its registers, since the
+extracted wires move the whole group (17 ps early at SS after routing in
+the first 1.2 clean run), then each leaf buffer from the mean arrival of
+its own registers, among BUFx6f and stronger, so that their 40 clock pins
+keep a sharp edge. A leaf is found from its registers, because the slew
+repair below can move them to a copy of it.
 
 The same stage holds the clock pins to sign-off's slew limit of 60 ps at TT.
 Any register whose clock pin sees more than 60 ps at SS is moved, with the
