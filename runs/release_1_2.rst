@@ -243,3 +243,13 @@ from the offset at SS::
 
 Its schedule report still counted only the 891 registers left on the
 leaves' own nets, and its skew at SS was 80.5 ps as in the clean run.
+
+The second round of that trial then stopped in the slew repair of the
+leaf clock nets::
+
+    Error: eco.tcl, 368 invalid command name "NULL"
+    "$split_net setSigType CLOCK"
+        ("dict for" body line 16)
+
+A leaf net that the first round had split was slow again, and the copy's
+name was taken. The copy now takes the next free name.

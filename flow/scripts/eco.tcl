@@ -253,8 +253,14 @@ if {$setup_wns < 0 || $hold_wns < $hold_floor || $electrical > 0 || [dict size $
         }
         set xs [lmap pin $pins {[[sta::sta_to_db_pin $pin] getBBox] xCenter}]
         set ys [lmap pin $pins {[[sta::sta_to_db_pin $pin] getBBox] yCenter}]
-        set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
-        set split_net [odb::dbNet_create $block ${name}_split]
+        # Take the next free name, since the second round can split a net
+        # that the first round split already
+        set suffix _split
+        for {set count 2} {[$block findInst [$driver getName]$suffix] ne "NULL" || [$block findNet $name$suffix] ne "NULL"} {incr count} {
+            set suffix _split$count
+        }
+        set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]$suffix]
+        set split_net [odb::dbNet_create $block $name$suffix]
         $split_net setSigType CLOCK
         set parent [[$driver findITerm A] getNet]
         [$copy findITerm A] connect $parent
