@@ -253,3 +253,32 @@ leaf clock nets::
 
 A leaf net that the first round had split was slow again, and the copy's
 name was taken. The copy now takes the next free name.
+
+With the free name, the trial's second round ran through. The group then
+stood on its offset, but the tree did not::
+
+    figures: eco_2 setup_wns_ss -9.7 setup_tns_ss -77.5 hold_wns_ff -29.4 hold_tns_ff -2109.1 cell_area_um2 9229 hold_buffer_pct 2.91 drc_count 0
+    ss: unscheduled core_clk registers 9445, mean 269.5 ps, spread 242.2 to 341.6 ps, skew 99.4 ps
+    ss: ingress_early 1106 pins, written -30 ps (-30.0 here), measured -30.6 ps (-44.2 to -19.4), members -14.2 to +10.6 ps from it
+    ff: unscheduled core_clk registers 9445, mean 189.1 ps, spread 166.1 to 269.5 ps, skew 103.4 ps
+    ff: ingress_early 1106 pins, written -30 ps (-21.0 here), measured -20.3 ps (-30.9 to -13.6), members -9.9 to +7.4 ps from it
+
+Routing had left the latest unscheduled register at 294.9 ps at SS; the
+first round moved it to 322.4 ps and the second to 341.6 ps, which leaves
+hold at FF at -29.4 ps and the skew over its 80 ps limit. The cause in the
+ECO rounds is the next work; the shift stage, finish and sign-off did not
+run on this trial.
+
+Every one of the late registers sits behind ``clknet_4_14__leaf_core_clock_regs``,
+one net of the tree's fourth level, whose leaf drivers now arrive at 324
+to 333 ps at SS::
+
+    net clknet_leaf_55_core_clock_regs 40 late, driver clkbuf_leaf_55_core_clock_regs BUFx12f_ASAP7_75t_SL, input net clknet_4_14__leaf_core_clock_regs, driver arrival ss 330.48028202919966
+    net clknet_leaf_30_core_clock_regs_split2 18 late, driver clkbuf_leaf_30_core_clock_regs_split2 BUFx12f_ASAP7_75t_SL, input net clknet_4_14__leaf_core_clock_regs, driver arrival ss 323.2475814796132
+    net clknet_leaf_30_core_clock_regs_split 3 late, driver clkbuf_leaf_30_core_clock_regs_split BUFx12f_ASAP7_75t_SL, input net clknet_4_14__leaf_core_clock_regs, driver arrival ss 323.6292206443281
+
+The ECO's slew repair split ``clknet_leaf_30_core_clock_regs`` in each
+round and hung both copies of its driver on that same net, so the net's
+driver took two more BUFx12f inputs and their wires, and every leaf below
+it came later. The fix is for the next run: the split must not load the
+parent net without restoring its delay.

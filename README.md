@@ -172,9 +172,13 @@ Open:
   offset at SS (members to -59.3 ps from the unscheduled mean, beyond the
   50 ps port window until the ECO sizes the group buffers). The ECO's
   measure of the group after that sizing is from its first round only.
-- The first ECO round left the unscheduled core_clk registers 80.5 ps
-  apart at SS (limit 80), with one leaf net 28 ps later than after
-  routing. Its cause is not found yet.
+- The ECO rounds leave the unscheduled core_clk registers too far apart:
+  80.5 ps at SS after the first round of the clean run and 99.4 ps after
+  the second round of the trial (limit 80), with hold at FF at -29.4 ps.
+  The slew repair splits one slow leaf net in each round and hangs the
+  copies of its driver on the same fourth-level tree net, which makes
+  every leaf below that net later (runs/release_1_2.rst). It is not
+  fixed yet.
 - The bench cannot bring a counter to 0xFFFFFFFF (2^32 events would take
   over an hour of simulation). The `counter_wrap` run (`make
   counter_wrap`) simulates the read there with `FLITS_DN` and
