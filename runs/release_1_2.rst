@@ -282,3 +282,13 @@ round and hung both copies of its driver on that same net, so the net's
 driver took two more BUFx12f inputs and their wires, and every leaf below
 it came later. The fix is for the next run: the split must not load the
 parent net without restoring its delay.
+
+The trial's shift stage then stopped before repairing::
+
+    Error: eco_shift.tcl, 36 unconstrained endpoints: {[WARNING STA-1521] propagated logic value 0 differs from constraint value of 1 on pin spare_regs_1_flop/SE.} ...
+
+It set scan_en to 1 on every register's SE pin, the spare flops' tied
+pins too. The spare flops are now left out, and the stage read the
+constraints cleanly on the same database (``check: 0 unconstrained
+endpoints``, shift hold WNS -29.4 ps before repair, from the skew above);
+its repair and routing were not finished in this session.

@@ -27,9 +27,11 @@ set_dont_use $::env(FLC_DONT_USE)
 # Here scan_en stays 1 at every register's SE pin and is freed at the
 # gates, which then pass scan_clk. It is static in shift, so its paths into
 # the gates are not timed.
+# The spare flops are left out, since their SE pins are tied low.
 set gates [get_cells -filter "ref_name =~ ICG*" *]
 unset_case_analysis [get_ports scan_en]
-set_case_analysis 1 [get_pins -of_objects [all_registers] -filter "lib_pin_name == SE"]
+set scanned [lsearch -all -inline -not -glob [lmap cell [all_registers] {get_full_name $cell}] spare_*]
+set_case_analysis 1 [get_pins -of_objects [get_cells $scanned] -filter "lib_pin_name == SE"]
 set_input_delay 0 -clock scan_clk [get_ports scan_en]
 set_false_path -to [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
 puts "eco shift: [llength $gates] clock gates pass scan_clk"
