@@ -168,7 +168,5 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
-# Supply feed points, as the power grid gives them
-[[rebuilt]]
-committed = "signoff/flc.sources.toml"
-built = "build/flc/flc.sources.toml"
+# The supply feed points are compared with the power grid in each
+# configuration, since each reads its own build folder ([[rebuilt]]).

@@ -17,3 +17,8 @@ gds = "build/flc/final.gds"
 # outputs have no net, so no check finds a constant output, an unread input
 # or a register to compare in them, and an [[allow]] that named them would
 # match no finding and fail.
+
+# Supply feed points, as the power grid of this build gives them
+[[rebuilt]]
+committed = "signoff/flc.sources.toml"
+built = "build/flc/flc.sources.toml"

@@ -61,3 +61,8 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# Supply feed points, as the power grid of this build gives them
+[[rebuilt]]
+committed = "signoff/flc.sources.toml"
+built = "build/flc/flc.sources.toml"
