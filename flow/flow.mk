@@ -168,9 +168,23 @@ $(FLC_BUILD)/10_eco.odb: export FLC_ECO_ROUND = 2
 $(FLC_BUILD)/10_eco.odb: $(FLC_BUILD)/10_eco_1.odb
 	$(call run_stage,flow/scripts/eco.tcl,eco)
 
+# Clock tree nets that the ECO's routing took the long way, routed again
+$(FLC_BUILD)/eco_tree.stamp: $(FLC_BUILD)/10_eco.odb FORCE
+	$(call content_stamp,$< $(FLC_BUILD)/10_eco.spef $(FLC_BUILD)/10_eco_drc_count.txt $(FLC_BUILD)/9_route.odb flow/scripts/eco_tree.tcl flow/scripts/routing.tcl $(REPORT_SCRIPTS) $(FLC_FUNC_SDC) $(FLC_SHIFT_SDC),$(CTS_SETTINGS))
+
+$(FLC_BUILD)/10_eco_tree.odb: $(FLC_BUILD)/eco_tree.stamp
+	$(call run_stage,flow/scripts/eco_tree.tcl,eco_tree)
+
+# The skew schedule centred on the final clock wires, and timing repaired
+$(FLC_BUILD)/eco_clock.stamp: $(FLC_BUILD)/10_eco_tree.odb FORCE
+	$(call content_stamp,$< $(FLC_BUILD)/10_eco_tree.spef $(FLC_BUILD)/10_eco_tree_drc_count.txt flow/scripts/eco_clock.tcl flow/scripts/routing.tcl $(REPORT_SCRIPTS) $(FLC_FUNC_SDC) $(FLC_SHIFT_SDC),$(CTS_SETTINGS))
+
+$(FLC_BUILD)/10_eco_clock.odb: $(FLC_BUILD)/eco_clock.stamp
+	$(call run_stage,flow/scripts/eco_clock.tcl,eco_clock)
+
 # Hold repair in shift mode, to the same floor as in functional mode
-$(FLC_BUILD)/eco_shift.stamp: $(FLC_BUILD)/10_eco.odb FORCE
-	$(call content_stamp,$< $(FLC_BUILD)/10_eco.spef $(FLC_BUILD)/10_eco_setup.txt flow/scripts/eco_shift.tcl flow/scripts/routing.tcl $(REPORT_SCRIPTS) $(FLC_FUNC_SDC) $(FLC_SHIFT_SDC),$(CTS_SETTINGS))
+$(FLC_BUILD)/eco_shift.stamp: $(FLC_BUILD)/10_eco_clock.odb FORCE
+	$(call content_stamp,$< $(FLC_BUILD)/10_eco_clock.spef $(FLC_BUILD)/10_eco_clock_setup.txt $(FLC_BUILD)/10_eco_clock_drc_count.txt flow/scripts/eco_shift.tcl flow/scripts/routing.tcl $(REPORT_SCRIPTS) $(FLC_FUNC_SDC) $(FLC_SHIFT_SDC),$(CTS_SETTINGS))
 
 $(FLC_BUILD)/10_eco_shift.odb: $(FLC_BUILD)/eco_shift.stamp
 	$(call run_stage,flow/scripts/eco_shift.tcl,eco_shift)
@@ -208,7 +222,7 @@ $(FLC_BUILD)/final.png: $(FLC_BUILD)/final.odb flow/scripts/layout_image.py
 # Figures of the stages that have run, with their elapsed time
 .PHONY: figures
 figures:
-	@for stage in cts grt route eco_1 eco eco_shift finish; do \
+	@for stage in cts grt route eco_1 eco eco_tree eco_clock eco_shift finish; do \
 	    log=$(FLC_BUILD)/logs/$$stage.log; \
 	    test -f $$log || continue; \
 	    echo "$$(grep '^figures:' $$log | tail -n 1 | cut -d' ' -f2-) $$(grep '^elapsed_seconds' $$log | tail -n 1)"; \

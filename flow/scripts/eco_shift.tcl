@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] report.tcl]
 source [file join [file dirname [info script]] routing.tcl]
 set ::clock_tree_built 1
-set start $::env(FLC_BUILD)/10_eco
+set start $::env(FLC_BUILD)/10_eco_clock
 set result $::env(FLC_BUILD)/10_eco_shift
 
 read_libraries
@@ -58,7 +58,7 @@ if {$hold_wns < $::env(FLC_HOLD_MARGIN)} {
     # lists every net with under 100 ps of setup slack at SS, which a delay
     # cell could use up.
     set held {}
-    set names [open $::env(FLC_BUILD)/10_eco_setup.txt]
+    set names [open $::env(FLC_BUILD)/10_eco_clock_setup.txt]
     foreach name [split [string trim [read $names]] "\n"] {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
