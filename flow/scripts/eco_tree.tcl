@@ -39,6 +39,21 @@
 # which runs the same way and whose tracks in that channel carry only the
 # power straps at its edges, with M5 and M6 at both ends of each run for
 # the vias.
+#
+# The north sram_early rows' nets are routed again the same way. Their
+# drivers stand at the register tree's first buffer with no repeater (see
+# the clock tree stage), so the delay from driver to each macro's buffer is
+# the wire's: on the 1.2.2 layout run's final database the north-east row's
+# 104 um net, 64 um of it on M5, took 21.6 ps at FF from the driver's output
+# to the far buffer's input (u_dn_shadow_buffer.u_crc_seq), and the north
+# rows' macros came 16 to 28 ps later at FF than the south row's, which has
+# a repeater among its macros. That macro stood 21.3 ps late of its offset
+# at FF, over the 20 ps that the schedule allows, and no size of its buffer
+# brought it in, since a larger buffer loads the same wire. Wire delay does
+# not scale with the corner, so the error is worst at FF. M7 has about 0.65
+# times the resistance and 0.86 times the capacitance of M5 per um
+# (platform's layer RC), so the long M5 runs of these nets go up to M7. The
+# south row keeps its wires: its macros sit 2 to 4 ps early at FF.
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] report.tcl]
@@ -169,6 +184,18 @@ foreach net $trees {
     }
 }
 puts "eco tree: [llength $detours] of [llength $trees] tree nets over $detour_ratio times their spanning tree"
+foreach row {north_east north_west} {
+    set net [$block findNet core_clock_sram_early_$row]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+        error "no routed net core_clock_sram_early_$row"
+    }
+    if {[lsearch -exact $detours $net] < 0} {
+        lappend detours $net
+    }
+    puts [format "eco tree: %s routed %.1f um against a spanning tree of %.1f um, lifted as an sram_early row" \
+        [$net getName] [routed_length $net] [spanning_length $net]]
+}
+
 if {[llength $detours]} {
     # The route stage's guides of the detoured nets
     set dump ${result}_guides.txt
