@@ -141,6 +141,28 @@ first round, 50 ps after the second (runs/release_1_2.rst). Where half
 the leaf's pins or more are slow, the driver sets the edge, and the copy
 takes the half of the leaf's pins farthest from it.
 
+Two stages follow the ECO rounds. ``eco_tree`` routes again every tree net
+(a clock net whose loads are all buffer, inverter or gate inputs) whose
+routed wire is over 1.3 times the rectilinear spanning tree of its pins.
+The ECO's incremental global route routes a tree net again when a leaf copy
+joins it, and it can take the long way: in the 1.2.2 run one fourth-level
+net went from 141.7 um to 242.1 um, its leaves saw about 200 ps of input
+slew, and 458 registers came 40 to 55 ps later. Such a net gets back the
+guides of the global route stage, where all nets were routed together,
+keeps its own round any pin gained since, and has its long M5 runs moved
+up to M7, since the ECO's reroute has by then filled M5 in the channels
+between the macros. The same stage lifts the long M5 runs of the north
+``sram_early`` rows' nets to M7. Those rows have no repeater, so their far
+macros' delay is the wire's (21.6 ps from driver to the far buffer at FF
+in that run), and wire delay does not scale down at FF as the tree's does;
+M7 has about 0.65 times the resistance and 0.86 times the capacitance of
+M5 per um. ``eco_clock`` then moves whole levels of the register tree from
+SLVT to LVT, one at a time from the top, while each lowers the worst error
+of any scheduled member and keeps insertion, skew and the port window
+within margins, and repairs timing if the move leaves any miss. In the
+1.2.2 run its first level raised the worst error (an ``ingress_early`` leaf
+at SS), so it moved no level and repaired nothing.
+
 Scan chains
 -----------
 
