@@ -19,8 +19,9 @@ so its placement, clock tree, pins and outline are 1.0's. Commit 9ad1abd
 ================  ========  ========  ==========================================================
 release           commit    tag       sign-off
 ================  ========  ========  ==========================================================
-1.2.2             -         -         not signed off: laid out to GDS (setup +26.2 ps, hold
-                                      +9.9 ps, 0 DRC in the flow), sign-off not yet run
+1.2.2             75ff25a   v1.2.2    SIGNOFF PASS flc_1_2_2 in the development checkout (no
+                                      fresh-clone run); the 5 ps hold floor missed (+3.3 ps,
+                                      listed)
 1.2.1             900d11e   -         not signed off: no release run, and the ECO run on the
                                       1.2 database fails ``routing`` and ``drc`` on 12 corner
                                       spacings (listed)
@@ -71,13 +72,20 @@ ERROR in every case (review entry F29; the Gorinchem-FLC interface,
 section Requests that meet). ``reset_mailbox`` sweeps the reset across such
 transfers.
 
-The layout is a run of its own with the 1.2 flow and settings
-(runs/release_1_2_2.rst). The outline, pins, macro places, power grid and
-clock schedule are those of 1.2, and the pool holds 372 spare cells in 31
+The layout is a run of its own with the 1.2 flow and settings and two
+stages after the ECO rounds (runs/release_1_2_2.rst): ``eco_tree`` routes
+again any clock tree net that the ECO's reroute took the long way, and
+lifts the north ``sram_early`` rows' long M5 runs to M7; ``eco_clock``
+centres the schedule by tree levels where that helps (it moved none on
+this layout). The outline, pins, macro places, power grid and clock
+schedule are those of 1.2, and the pool holds 372 spare cells in 31
 groups. The 1.2.1 ECO scripts are not used.
 
-Open in 1.2.2: sign-off of the final database and the release run have
-not been made, so the release is not signed off.
+``make signoff`` at commit 75ff25a gave SIGNOFF PASS flc_1_2_2 on the
+layout run's final database, with check_clocks and check_area passed.
+Open in 1.2.2: the 5 ps hold floor at FF is missed on four CRC flit copies
+(+3.3 ps in both modes), and no release run from a fresh clone has been
+made.
 
 Release 1.2.1
 -------------

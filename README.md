@@ -28,28 +28,34 @@ as in functional mode, and carries a pool of spare cells for metal-only
 changes. Release 1.1.1 was built as an ECO on the routed 1.0 database and
 rebuilds from its own commit.
 
-![Routed layout](doc/images/routed.png)
+![Routed layout of release 1.2.2](doc/images/routed_1_2_2.png)
 
-The picture is drawn from the final DEF of the clean run of commit b00e2b6
-by `flow/scripts/layout_image.py`: the dn macro row along the north edge and
+The picture is drawn from the final DEF of the 1.2.2 layout run by
+`flow/scripts/layout_image.py`: the dn macro row along the north edge and
 the up row along the south edge, the standard cells in grey with the clock
 nets over them, the pins as marks on each edge by interface, and the
 keep-out in the south-west corner. The macros have no layout in the kit and
-are drawn as their outlines.
+are drawn as their outlines. The pictures of earlier releases are in
+doc/images/ (routed.png for 1.0, routed_1_1.png, routed_1_2.png,
+routed_1_2_1.png).
 
-**Status of release 1.2.2 (current line): not signed off.** Its layout
-run (commit ecb8d14's flow inputs, development checkout with an empty
-`build/`, 19:31 to 00:51 UTC, runs/release_1_2_2.rst) reached GDS with
-+26.2 ps of setup at SS, +9.9 ps of hold at FF in functional mode, 0
-overflow and 0 DRC in the flow's own reports. check_area passed and check_clocks failed (insertion 358.7 ps at SS, skew
-81.6 ps at FF, one `sram_early` member 20.6 ps off at FF) on its
-final database (hold buffers 2.54%, 1,929 flit hold buffers against the
-bar of 2,495, SLVT 4.57%). Sign-off of that database has not been run.
-On the patched source, signoff's design, bench (12 of 12 runs), coverage
-(98.98% lines, 98.22% branches), mutants (29 of 30, 19 of 20) and gatesim
-on the synthesis netlist passed, and `make eco_mutant_proofs` proves both
-survivors. The 1.2.2 picture is doc/images/routed_1_2_2.png. The Targets
-table below still gives 1.0 to 1.2.1.
+**Status of release 1.2.2 (current line): SIGNOFF PASS flc_1_2_2, with
+the project's 5 ps hold floor missed by 1.7 ps.** `make signoff THREADS=8
+SIGNOFF_ARGS=--record` at commit 75ff25a in the development checkout
+(16:19 UTC, runs/release_1_2_2.rst, section Sign-off) ended in SIGNOFF
+PASS flc_1_2_2 (29 passed) on the final database of the layout run, with
+check_clocks, check_area, scan_shift, four_state, worst_paths, the view
+check and `make eco_proofs` passed. The layout is the
+1.2 flow's run of the patched source with two stages after the ECO rounds
+that mend its clock misses: a tree net that the ECO had routed the long
+way and the north macro rows' wires (section Cause of the clock misses).
+Setup +26.2 ps at SS, hold +3.3 ps at FF in both modes, core_clk
+insertion 344.3 ps, skew 67.0 ps, every scheduled member within 20 ps of
+its offset, port registers within 46.3 ps of their mean. The hold floor
+of 5 ps at FF, which the flow's hold repair works to as margin for flat
+timing at the top, is missed on four CRC flit copies (3.3 to 5.0 ps).
+No release run from a fresh clone has been made. The Targets table gives
+1.2.2 in its own column.
 
 **Status: release 1.0 signed off (commit b00e2b6, tag `v1.0`); release
 1.1.1 signed off (commit fb94625, tag `v1.1.1`); release 1.2 (commit
@@ -98,24 +104,12 @@ It is not signed off: its clean run ended in SIGNOFF OPEN flc_eco, because
 `equiv` left four CRC check registers undecided against a flat synthesis
 of the patched RTL (runs/release_1_1.rst).
 
-![Routed layout of release 1.2.1](doc/images/routed_1_2_1.png)
-
-The 1.2.1 picture is drawn by the same script from the final DEF of the
-1.2.1 ECO run, with the 20 spare cells that the patch uses marked in green
-inside their groups over `flc_regs`.
-
-![Routed layout of release 1.2](doc/images/routed_1_2.png)
-
-The 1.2 picture is drawn the same way from the final DEF of the 1.2
-clean run of d18efa7.
-
-![Routed layout of release 1.1.1](doc/images/routed_1_1.png)
-
-The 1.1.1 picture is drawn the same way from the 1.1.1 DEF of the clean run
-of fb94625. The 470 patch cells lie within 1.2 um of the counters and the mailbox registers
-(about x = 118 to 144 um, y = 82 to 161 um), too small to show at this
-scale. doc/images/spares.png shows the placed 1.2 design with its spare
-groups marked (doc/floorplan.rst, section Spare cells).
+The 1.2.1 picture marks the 20 spare cells that its patch uses, inside
+their groups over `flc_regs`. In the 1.1.1 picture the 470 patch cells lie
+within 1.2 um of the counters and the mailbox registers (about x = 118 to
+144 um, y = 82 to 161 um). doc/images/spares.png shows the placed 1.2
+design with its spare groups marked (doc/floorplan.rst, section Spare
+cells).
 
 ## RTL freeze
 
@@ -144,43 +138,46 @@ whose 1.0 part repeated the 1.0 figures, and release 1.2 figures from the
 clean run of d18efa7 (runs/release_1_2.rst, section Clean run of d18efa7).
 Release 1.2.1 figures come from the ECO run on the final database of that
 clean run (runs/release_1_2_1.rst), not from a clean run of its own.
+Release 1.2.2 figures come from the sign-off at commit 75ff25a of the
+1.2.2 layout run (runs/release_1_2_2.rst, sections The second run and
+Sign-off), made in the development checkout, not from a fresh clone.
 
-| target | limit | 1.0 (b00e2b6) | 1.1.1 (fb94625) | 1.2 (d18efa7) | 1.2.1 (ECO run, not signed off) | run |
-|---|---|---|---|---|---|---|
-| setup at SS | 0 ps, 5% OCV, 30 ps uncertainty | +23.4 ps (func), +577.8 ps (shift) | +23.9 ps (func), +611.3 ps (shift) | +11.1 ps (func), +638.3 ps (shift) | +11.0 ps (func), +637.9 ps (shift) | signoff `slack` |
-| hold | 0 ps, 10 ps uncertainty, SS, TT and FF | func +28.2 / +17.3 / +9.9 ps; shift +24.5 / +14.9 / +2.9 ps | func +28.5 / +17.3 / +10.1 ps; shift +28.5 / +17.3 / +7.8 ps | func +27.4 / +16.7 / +10.0 ps; shift +27.4 / +16.7 / +8.9 ps | func +27.4 / +16.7 / +10.0 ps; shift +27.4 / +16.7 / +9.3 ps | signoff `slack` |
-| routing | no violation | 0 after detailed route and after each ECO round | 0 after each ECO route | 0 after detailed route, each ECO round and the shift hold stage | 0 from the router; 12 corner spacings between patch and held wires (M2 5, M3 7), FAIL, listed | signoff `routing`, `drc` |
-| throughput | 2000 flits per 1000 cycles | 2000, to one cycle in 1000 (the bench's `FIGURE flits_per_kcycle` prints 2001, because it rounds twice) | 2000 (bench 2001) | 2000 (bench 2001) | 2000 (bench 2001) | signoff `bench` |
-| flit-to-trigger latency | at most 8 cycles | 6 cycles | 6 cycles | 6 cycles | 6 cycles | bench `workload` |
-| size | about 50,000 instances | 52,276 cells at synthesis, `COMPARATORS` = 8 | 52,552 cells in the golden netlist (1.0 synthesis with the 418 changed registers' cones from the patched RTL) | 52,679 cells at synthesis | 53,100 cells in the golden netlist (1.2 synthesis with the changed registers' cones from the patched RTL) | signoff `size` |
-| ECO size | (own goals, derived in runs/release_1_1_1.rst) | - | 515 cells added (at most 536), 1,001 nets rerouted (at most 1,154), none moved, removed or resized | - (no ECO) | 0 cells added, moved, removed or resized; 46 nets rerouted (at most 46); 20 spare cells used | signoff `frozen`, `goals` |
-| equivalence | every register proved against the synthesis | 10,671 of 10,671 | 10,671 of 10,671 against the golden netlist | 10,671 of 10,671 | 10,672 of 10,672 against the golden netlist, before and after routing | signoff `equiv` |
-| ECO keeps 1.0 | placement, clock tree, pins, pin order, outline, logic outside the change | - | kept; logic differs only at the 416 counter bits and `local_data_q` bits 0 and 1 | - | 1.2 kept: base layers with fill, clock tree, pins, pin order, outline, V5 and M6 to M9 unchanged | signoff `frozen` |
-| outline | at most 39,080 um2, fixed at RTL freeze | 39,079.5 um2 (173.340 x 225.450 um) | the same | the same | the same | signoff `goals` |
-| SLVT share | at most 28% of cells | 5.30% | 5.29% | 11.15% | 11.15% | scripts/check_area.tcl |
-| hold buffers | under 10% of cell area | 3.41% (3,082 cells) | 3.40% (3,090 cells) | 3.00% (2,974 cells) | 3.00% (2,974 cells) | scripts/check_area.tcl |
-| utilization at floorplan | 53% | 52.80% (54.69% in the final layout) | 52.80% (54.81% in the final layout) | 53.00% with the spare pool (54.89% in the final layout) | 53.00% (54.89% in the final layout) | scripts/check_area.tcl |
-| core width | at least 161 um | 171.288 um | the same | the same | the same | doc/floorplan.rst |
-| clock insertion delay | at most 350 ps | 321.1 ps at SS (late, with OCV), 238.6 ps at FF | 321.0 ps at SS, 238.6 ps at FF | 330.6 ps at SS, 251.0 ps at FF | 330.6 ps at SS, 251.0 ps at FF | scripts/check_clocks.tcl |
-| core_clk skew outside the groups | at most 80 ps | 55.8 ps at SS, 58.4 ps at FF | 55.8 ps at SS, 58.4 ps at FF | 61.9 ps at SS, 64.8 ps at FF | 61.9 ps at SS, 64.8 ps at FF | scripts/check_clocks.tcl |
-| `sram_early` offset | -120 ps within 20 ps | mean -117.2 ps, members -124.4 to -103.7 ps at SS; -80.3 ps, members -88.2 to -70.1 ps at FF (target -83.8 ps) | mean -117.2 ps, members -124.4 to -103.6 ps at SS; -80.3 ps, members -88.2 to -70.1 ps at FF | mean -113.1 ps, members -116.3 to -108.6 ps at SS; -75.9 ps, members -86.6 to -67.4 ps at FF (target -83.8 ps) | as 1.2 within 0.1 ps | scripts/check_clocks.tcl |
-| `decode_early` offset | -50 ps within 20 ps | -45.2 ps (-49.5 to -40.9) at SS, -33.7 ps at FF (target -34.9 ps) | -45.2 ps (-49.5 to -40.9) at SS, -33.7 ps at FF | -50.1 ps (-52.6 to -47.6) at SS, -34.1 ps at FF (target -34.9 ps) | as 1.2 within 0.1 ps | scripts/check_clocks.tcl |
-| clock figures against 1.0 | within 1 ps | - | largest difference 0.1 ps over 14 figures | - | against 1.2: largest difference 0.1 ps over 16 figures | scripts/compare_clocks.py at fb94625 |
-| port registers | within 50 ps of the mean | 33.9 ps at SS, 29.3 ps at FF (core_clk) | 33.9 ps at SS, 29.3 ps at FF | 39.9 ps at SS, 43.6 ps at TT, 47.3 ps at FF (core_clk) | 39.9 ps at SS, 43.6 ps at TT, 47.3 ps at FF (core_clk) | signoff `clocks` |
-| clock-pin slew | 60 ps at TT | 50.7 ps | 50.8 ps | 53.3 ps | 53.3 ps | signoff `clocks` |
-| slew | 320 ps | 0 pins over, worst 284.4 ps at SS | 0 pins over, worst 284.4 ps at SS (the same 1.0 pin) | 0 pins over, worst 280.7 ps at SS | 0 pins over, worst 280.7 ps at SS | signoff `electrical` |
-| scan shift | every chain flushes | 16 chains, 10,659 flops | 16 chains flush | 16 chains flush, 10,659 flops (the 24 spare flops on no chain) | 16 chains flush, 10,660 flops (`PEEK` chained, 23 spare flops free) | scripts/scan_shift.sh |
-| four-state reset | no unknown control output | pass | pass with the 1.1.1 bench | pass | pass with the 1.2.1 bench | scripts/four_state.sh |
-| coverage | 90% of lines and branches | 99.0% lines, 98.2% branches | 99.0% lines, 98.2% branches | 99.0% lines, 98.2% branches | 99.0% lines, 98.3% branches on the patched RTL | signoff `coverage` |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; both survivors proved equivalent | 29 of 30, 19 of 20; the regs survivor proved again | 29 of 30, 19 of 20; the regs survivor proved again | 29 of 30, 19 of 20 (the same two survivors, both proved again on the patched RTL) | signoff `mutants`, `make mutant_proofs` |
-| counter reads | reads add up to the events, also from 0xFFFFFFFF | - | proved (abc pdr), the 1.0 control refuted | proved (abc pdr), the 1.0 control refuted | proved with `PEEK` at 0 and a read with `PEEK` at 1 leaving the counter counting (abc pdr), controls refuted | `make counter_proof` |
-| counter wrap | preloaded reads across 0xFFFFFFFF match the model | - | pass for `FLITS_DN` and `CRC_ERR_DN` | pass for `FLITS_DN` and `CRC_ERR_DN` | pass on the patched RTL | `make counter_wrap` |
-| static IR drop | at most 2% per rail | 1.36% on VDD, 1.37% on VSS at 96.4 mW | 1.36% on VDD, 1.37% on VSS at 96.4 mW | 1.28% on VDD, 1.28% on VSS at 97.3 mW | 1.28% on VDD, 1.28% on VSS at 97.3 mW | signoff `ir`, doc/power_grid.rst |
-| power | (no limit) | 96.4 mW at SS on the workload, macros at 35 mW as stated | 96.4 mW at SS on the workload | 97.3 mW at SS on the workload | 97.3 mW at SS on the workload | signoff `power` |
-| `ingress_early` offset | -30 ps within 20 ps (10 ps allowance) | - | - | mean -29.3 ps, members -39.5 to -19.4 ps at SS (-9.5 to +10.6 ps from the target); -18.5 ps, members -27.8 to -11.2 ps at FF (target -20.9 ps) | as 1.2 within 0.1 ps (members -39.4 to -19.4 ps at SS) | scripts/check_clocks.tcl |
-| hold buffers on the flit inputs and the copies behind them | 1.2: at most 500 (missed); from 1.2.1: at most 1.2's 2,495 | 2,789 (2,500 on the inputs) | - | 2,495 (1,631 on the inputs, 864 on the copies); 1,638 at the clock tree stage | 2,495 (at most 2,495 from 1.2.1 on) | scripts/check_area.tcl |
-| spare cells | a pool of about 1% of the cells | none | none | 288 cells in 24 groups (8 over `flc_regs`, the mailbox and the AHB slave) | 268 free, 20 used by the patch | flow/scripts/spare_cells.tcl, views |
-| shift hold floor | 5 ps at FF | +2.9 ps | +7.8 ps | +8.9 ps (the shift stage took the flow figure from +2.7 to +9.4 ps) | +9.3 ps | signoff `slack`, flow/scripts/eco_shift.tcl |
+| target | limit | 1.0 (b00e2b6) | 1.1.1 (fb94625) | 1.2 (d18efa7) | 1.2.1 (ECO run, not signed off) | 1.2.2 (layout run, SIGNOFF PASS) | run |
+|---|---|---|---|---|---|---|---|
+| setup at SS | 0 ps, 5% OCV, 30 ps uncertainty | +23.4 ps (func), +577.8 ps (shift) | +23.9 ps (func), +611.3 ps (shift) | +11.1 ps (func), +638.3 ps (shift) | +11.0 ps (func), +637.9 ps (shift) | +26.2 ps (func), +709.9 ps (shift) | signoff `slack` |
+| hold | 0 ps, 10 ps uncertainty, SS, TT and FF | func +28.2 / +17.3 / +9.9 ps; shift +24.5 / +14.9 / +2.9 ps | func +28.5 / +17.3 / +10.1 ps; shift +28.5 / +17.3 / +7.8 ps | func +27.4 / +16.7 / +10.0 ps; shift +27.4 / +16.7 / +8.9 ps | func +27.4 / +16.7 / +10.0 ps; shift +27.4 / +16.7 / +9.3 ps | func +24.7 / +16.6 / +3.3 ps; shift +22.5 / +15.5 / +3.3 ps | signoff `slack` |
+| routing | no violation | 0 after detailed route and after each ECO round | 0 after each ECO route | 0 after detailed route, each ECO round and the shift hold stage | 0 from the router; 12 corner spacings between patch and held wires (M2 5, M3 7), FAIL, listed | 0 after detailed route, each ECO round, eco_tree and the shift hold stage | signoff `routing`, `drc` |
+| throughput | 2000 flits per 1000 cycles | 2000, to one cycle in 1000 (the bench's `FIGURE flits_per_kcycle` prints 2001, because it rounds twice) | 2000 (bench 2001) | 2000 (bench 2001) | 2000 (bench 2001) | 2000 (bench 2001) | signoff `bench` |
+| flit-to-trigger latency | at most 8 cycles | 6 cycles | 6 cycles | 6 cycles | 6 cycles | 6 cycles | bench `workload` |
+| size | about 50,000 instances | 52,276 cells at synthesis, `COMPARATORS` = 8 | 52,552 cells in the golden netlist (1.0 synthesis with the 418 changed registers' cones from the patched RTL) | 52,679 cells at synthesis | 53,100 cells in the golden netlist (1.2 synthesis with the changed registers' cones from the patched RTL) | 52,572 cells at synthesis | signoff `size` |
+| ECO size | (own goals, derived in runs/release_1_1_1.rst) | - | 515 cells added (at most 536), 1,001 nets rerouted (at most 1,154), none moved, removed or resized | - (no ECO) | 0 cells added, moved, removed or resized; 46 nets rerouted (at most 46); 20 spare cells used | - (no ECO) | signoff `frozen`, `goals` |
+| equivalence | every register proved against the synthesis | 10,671 of 10,671 | 10,671 of 10,671 against the golden netlist | 10,671 of 10,671 | 10,672 of 10,672 against the golden netlist, before and after routing | 10,672 of 10,672 | signoff `equiv` |
+| ECO keeps 1.0 | placement, clock tree, pins, pin order, outline, logic outside the change | - | kept; logic differs only at the 416 counter bits and `local_data_q` bits 0 and 1 | - | 1.2 kept: base layers with fill, clock tree, pins, pin order, outline, V5 and M6 to M9 unchanged | - | signoff `frozen` |
+| outline | at most 39,080 um2, fixed at RTL freeze | 39,079.5 um2 (173.340 x 225.450 um) | the same | the same | the same | the same | signoff `goals` |
+| SLVT share | at most 28% of cells | 5.30% | 5.29% | 11.15% | 11.15% | 4.57% | scripts/check_area.tcl |
+| hold buffers | under 10% of cell area | 3.41% (3,082 cells) | 3.40% (3,090 cells) | 3.00% (2,974 cells) | 3.00% (2,974 cells) | 2.58% (2,499 cells) | scripts/check_area.tcl |
+| utilization at floorplan | 53% | 52.80% (54.69% in the final layout) | 52.80% (54.81% in the final layout) | 53.00% with the spare pool (54.89% in the final layout) | 53.00% (54.89% in the final layout) | 53.00% with the spare pool (54.85% in the final layout) | scripts/check_area.tcl |
+| core width | at least 161 um | 171.288 um | the same | the same | the same | the same | doc/floorplan.rst |
+| clock insertion delay | at most 350 ps | 321.1 ps at SS (late, with OCV), 238.6 ps at FF | 321.0 ps at SS, 238.6 ps at FF | 330.6 ps at SS, 251.0 ps at FF | 330.6 ps at SS, 251.0 ps at FF | 344.3 ps at SS, 258.4 ps at FF | scripts/check_clocks.tcl |
+| core_clk skew outside the groups | at most 80 ps | 55.8 ps at SS, 58.4 ps at FF | 55.8 ps at SS, 58.4 ps at FF | 61.9 ps at SS, 64.8 ps at FF | 61.9 ps at SS, 64.8 ps at FF | 66.3 ps at SS, 67.0 ps at FF | scripts/check_clocks.tcl |
+| `sram_early` offset | -120 ps within 20 ps | mean -117.2 ps, members -124.4 to -103.7 ps at SS; -80.3 ps, members -88.2 to -70.1 ps at FF (target -83.8 ps) | mean -117.2 ps, members -124.4 to -103.6 ps at SS; -80.3 ps, members -88.2 to -70.1 ps at FF | mean -113.1 ps, members -116.3 to -108.6 ps at SS; -75.9 ps, members -86.6 to -67.4 ps at FF (target -83.8 ps) | as 1.2 within 0.1 ps | mean -116.2 ps, members -122.2 to -109.9 ps at SS; -80.3 ps, members -88.4 to -68.0 ps at FF (target -84.7 ps) | scripts/check_clocks.tcl |
+| `decode_early` offset | -50 ps within 20 ps | -45.2 ps (-49.5 to -40.9) at SS, -33.7 ps at FF (target -34.9 ps) | -45.2 ps (-49.5 to -40.9) at SS, -33.7 ps at FF | -50.1 ps (-52.6 to -47.6) at SS, -34.1 ps at FF (target -34.9 ps) | as 1.2 within 0.1 ps | -49.4 ps (-51.6 to -47.0) at SS, -34.9 ps at FF (target -35.3 ps) | scripts/check_clocks.tcl |
+| clock figures against 1.0 | within 1 ps | - | largest difference 0.1 ps over 14 figures | - | against 1.2: largest difference 0.1 ps over 16 figures | - | scripts/compare_clocks.py at fb94625 |
+| port registers | within 50 ps of the mean | 33.9 ps at SS, 29.3 ps at FF (core_clk) | 33.9 ps at SS, 29.3 ps at FF | 39.9 ps at SS, 43.6 ps at TT, 47.3 ps at FF (core_clk) | 39.9 ps at SS, 43.6 ps at TT, 47.3 ps at FF (core_clk) | 44.5 ps at SS, 44.7 ps at TT, 46.3 ps at FF (core_clk) | signoff `clocks` |
+| clock-pin slew | 60 ps at TT | 50.7 ps | 50.8 ps | 53.3 ps | 53.3 ps | 51.9 ps | signoff `clocks` |
+| slew | 320 ps | 0 pins over, worst 284.4 ps at SS | 0 pins over, worst 284.4 ps at SS (the same 1.0 pin) | 0 pins over, worst 280.7 ps at SS | 0 pins over, worst 280.7 ps at SS | 0 pins over, worst 284.0 ps at SS | signoff `electrical` |
+| scan shift | every chain flushes | 16 chains, 10,659 flops | 16 chains flush | 16 chains flush, 10,659 flops (the 24 spare flops on no chain) | 16 chains flush, 10,660 flops (`PEEK` chained, 23 spare flops free) | 16 chains flush, 10,660 flops | scripts/scan_shift.sh |
+| four-state reset | no unknown control output | pass | pass with the 1.1.1 bench | pass | pass with the 1.2.1 bench | pass with the 1.2.2 bench | scripts/four_state.sh |
+| coverage | 90% of lines and branches | 99.0% lines, 98.2% branches | 99.0% lines, 98.2% branches | 99.0% lines, 98.2% branches | 99.0% lines, 98.3% branches on the patched RTL | 99.0% lines, 98.2% branches on the patched RTL | signoff `coverage` |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; both survivors proved equivalent | 29 of 30, 19 of 20; the regs survivor proved again | 29 of 30, 19 of 20; the regs survivor proved again | 29 of 30, 19 of 20 (the same two survivors, both proved again on the patched RTL) | 29 of 30, 19 of 20 (`make eco_mutant_proofs` proves the new survivor) | signoff `mutants`, `make mutant_proofs` |
+| counter reads | reads add up to the events, also from 0xFFFFFFFF | - | proved (abc pdr), the 1.0 control refuted | proved (abc pdr), the 1.0 control refuted | proved with `PEEK` at 0 and a read with `PEEK` at 1 leaving the counter counting (abc pdr), controls refuted | proved on the patched RTL with `PEEK` at 0 and at 1, controls refuted (`make eco_proofs`) | `make counter_proof` |
+| counter wrap | preloaded reads across 0xFFFFFFFF match the model | - | pass for `FLITS_DN` and `CRC_ERR_DN` | pass for `FLITS_DN` and `CRC_ERR_DN` | pass on the patched RTL | pass on the patched RTL | `make counter_wrap` |
+| static IR drop | at most 2% per rail | 1.36% on VDD, 1.37% on VSS at 96.4 mW | 1.36% on VDD, 1.37% on VSS at 96.4 mW | 1.28% on VDD, 1.28% on VSS at 97.3 mW | 1.28% on VDD, 1.28% on VSS at 97.3 mW | 1.42% on VDD, 1.52% on VSS at 97.3 mW | signoff `ir`, doc/power_grid.rst |
+| power | (no limit) | 96.4 mW at SS on the workload, macros at 35 mW as stated | 96.4 mW at SS on the workload | 97.3 mW at SS on the workload | 97.3 mW at SS on the workload | 97.3 mW at SS on the workload | signoff `power` |
+| `ingress_early` offset | -30 ps within 20 ps (10 ps allowance) | - | - | mean -29.3 ps, members -39.5 to -19.4 ps at SS (-9.5 to +10.6 ps from the target); -18.5 ps, members -27.8 to -11.2 ps at FF (target -20.9 ps) | as 1.2 within 0.1 ps (members -39.4 to -19.4 ps at SS) | mean -29.7 ps, members -41.1 to -16.9 ps at SS (-11.1 to +13.1 ps from the target); -18.4 ps, members -26.2 to -10.6 ps at FF (target -21.2 ps, -5.0 to +10.6 ps from it) | scripts/check_clocks.tcl |
+| hold buffers on the flit inputs and the copies behind them | 1.2: at most 500 (missed); from 1.2.1: at most 1.2's 2,495 | 2,789 (2,500 on the inputs) | - | 2,495 (1,631 on the inputs, 864 on the copies); 1,638 at the clock tree stage | 2,495 (at most 2,495 from 1.2.1 on) | 1,986 (at most 2,495) | scripts/check_area.tcl |
+| spare cells | a pool of about 1% of the cells | none | none | 288 cells in 24 groups (8 over `flc_regs`, the mailbox and the AHB slave) | 268 free, 20 used by the patch | 372 cells in 31 groups, all free | flow/scripts/spare_cells.tcl, views |
+| shift hold floor | 5 ps at FF | +2.9 ps | +7.8 ps | +8.9 ps (the shift stage took the flow figure from +2.7 to +9.4 ps) | +9.3 ps | +3.3 ps, missed (also +3.3 ps in func) | signoff `slack`, flow/scripts/eco_shift.tcl |
 
 ## What is closed and what is open
 
@@ -222,18 +219,33 @@ the spare-aware scan chain script, floorplan check, view writer and view
 check, each refuted on a bad database; the proofs on the patched RTL; and
 review entries E1 to E8 (doc/design_review.rst).
 
+For release 1.2.2: the mend of review entry F29 and its bench sweep in
+eco/, with the source checks, `make eco_mutant_proofs` and gatesim passed;
+the layout run to GDS from the patched copy with the `eco_tree` and
+`eco_clock` stages; and sign-off at commit 75ff25a, SIGNOFF PASS
+flc_1_2_2 with every check passed in both modes, check_clocks and
+check_area, scan_shift, four_state, worst_paths, the view check and `make
+eco_proofs` passed.
+
 Open:
 
-- Release 1.2.2's layout misses three clock targets in check_clocks:
-  core_clk insertion 358.7 ps at SS (at most 350), skew 81.6 ps at FF (at
-  most 80), and an `sram_early` member 20.6 ps from its FF target (within
-  20). The cause was not traced (runs/release_1_2_2.rst).
-- Release 1.2.2 is not signed off. Its layout run reached GDS
-  (runs/release_1_2_2.rst), but `signoff run signoff/flc_1_2_2.toml`, the
-  views, check_clocks, scan_shift, four_state, worst_paths and `make
-  eco_proofs` on its final database have not been run, nor the release run
-  from a fresh clone. The flow's shift report reads 4.9 ps of hold at FF,
-  0.1 ps under the 5 ps floor, until sign-off measures it.
+- Release 1.2.2 misses the project's 5 ps hold floor at FF by 1.7 ps in
+  both modes, on four up-direction CRC flit copies
+  (`u_up_crc_check.flit_q[541]` and three more, 3.3 to 5.0 ps). The shift
+  hold stage buffered the output net of `u_up_ingress.flit_q[541]`, which
+  also feeds the copy; its repair read the path 10.0 ps clear on estimated
+  wires, and routed and extracted it came 3.3 ps, against 5.0 ps before
+  the stage in functional mode too. The stage repairs shift mode alone and
+  does not time again after routing; a second pass on the extracted wires,
+  with functional hold timed as well, is the fix, and needs a run of the
+  stages from the shift hold stage on. Sign-off's hold limit is met.
+- No release run of 1.2.2 from a fresh clone has been made; its layout
+  run and sign-off ran in the development checkout (runs/release_1_2_2.rst).
+- The routing and repair tails of flow/scripts/eco_clock.tcl and
+  eco_tree.tcl repeat those of eco.tcl and eco_shift.tcl. A shared
+  procedure belongs in routing.tcl, which every stage from global routing
+  reads, so the change waits for the next full run. `eco_clock` moved no
+  level of the tree on the 1.2.2 layout.
 - Release 1.2.1 is not signed off, and it is superseded by 1.2.2. Its ECO
   run on the 1.2 database failed signoff's `routing` and `drc` on 12
   convex corners of patch wires 18 to 20 nm from corners of held wires on
@@ -256,10 +268,11 @@ Open:
   input delay, no offset inside the 50 ps port window leaves an input
   without a delay cell, and each ps of lead then falls on the flit copy of
   the CRC register.
-- At SS the `ingress_early` members stand -9.5 to +10.6 ps from the
-  target, 0.6 ps outside the 10 ps allowance that the offset was derived
-  for (inside at FF, -6.9 to +9.7 ps); the port window at FF is 47.3 ps of
-  50, set by the latest unscheduled register.
+- The `ingress_early` members stand outside the 10 ps allowance that the
+  offset was derived for, inside the 20 ps limit: in 1.2.2 -11.1 to
+  +13.1 ps from the target at SS and -5.0 to +10.6 ps at FF (1.2: -9.5
+  to +10.6 ps at SS). The port window at FF is 46.3 ps of 50 in 1.2.2
+  (47.3 ps in 1.2), set by the latest unscheduled register.
 - The ECO's router fallback, taken should detailed routing stop on a pin
   without an access point (DRT-1231), routes every signal net again, clock
   nets included, which rebuilds the tree's wires. A trial's second round
@@ -294,9 +307,11 @@ Open:
   `entry_valid_q` bit and `u_ahb_slave.write_q` in the `hrdata_q` logic.
   Sign-off's own draw leaves only the two survivors that `make
   mutant_proofs` proves equivalent. No test was added for them yet.
-- The macro clock schedule is not fixed at its cause: the `sram_early`
-  members of the north row stand 10 to 18 ps late of their offset after the
-  ECO's trunk swaps, in 1.0 and in 1.2 alike.
+- The north `sram_early` rows have no repeater, so their far macros'
+  delay is their wire's. In 1.0 and 1.2 the ECO's trunk swaps centred
+  them, and the north members stood 10 to 18 ps late. In 1.2.2 their long
+  M5 runs go up to M7 after the ECO rounds, and the latest member stands
+  16.7 ps late of its target at FF (20 allowed).
 - The timing models carry no OCV derates, so through them the block looks
   better on setup and hold than in its own sign-off (doc/integration.rst).
 
