@@ -63,4 +63,5 @@ eleventh full run, 1.2      d18efa7  sign-off (pass)     +11.1     0          +1
 1.2.1 ECO on the 1.2 run    84cd493  sign-off (fail)     +11.0     0          +10.0       -         12    9,236          release_1_2_1.rst
 1.2.2 full run              ecb8d14  GDS, unsigned       +26.2     0          +9.9        0         0     9,217          release_1_2_2.rst
 1.2.2 clock stages          e1ea750  sign-off (pass)     +26.2     0          +3.3        0         0     9,221          release_1_2_2.rst
+1.2.2 hold stage trial      e06274b  ECO trial (stop)    +26.2     0          +2.6        0         0     9,221          release_1_2_2.rst
 ==========================  =======  ==================  ========  =========  ==========  ========  ====  =============  ==========================

@@ -299,6 +299,19 @@ Misses and open items
   been 5.0 ps before the stage. The stage repairs shift mode alone and does not
   time either mode again after routing. Sign-off's hold limit (0 ps with
   10 ps of uncertainty) is met.
+  A trial stage after the shift hold stage (scripts of commit e06274b with
+  the stage added, not kept) timed functional mode on the extracted wires
+  (hold 3.3 ps at FF, 6 register inputs under 10 ps) and ran
+  ``repair_timing -hold`` to the 10 ps margin once the incremental global
+  route was open. The repair reported all six at 10.1 ps or more after one
+  new cell; routed (0 violations, 2,068 s) and extracted, the worst came
+  2.6 ps (``u_up_crc_check.flit_q[533]``, 3.9 ps before). The probable
+  cause, not tested, is that with the incremental global route open the
+  repair times the nets on the global router's wires, under which these
+  paths are clear; the shift hold stage's 10.0 ps reading points the same
+  way. A repair of these endpoints has to time on the extracted wires.
+  The trial's finish stage was stopped, and finish ran again on the
+  unchanged shift hold stage to restore the signed-off database.
 - ``eco_clock`` moved no level on this layout; it stays in the flow as a
   guarded step.
 - The routing and repair tails of ``eco_clock`` and ``eco_tree`` repeat

@@ -236,9 +236,11 @@ Open:
   also feeds the copy; its repair read the path 10.0 ps clear on estimated
   wires, and routed and extracted it came 3.3 ps, against 5.0 ps before
   the stage in functional mode too. The stage repairs shift mode alone and
-  does not time again after routing; a second pass on the extracted wires,
-  with functional hold timed as well, is the fix, and needs a run of the
-  stages from the shift hold stage on. Sign-off's hold limit is met.
+  does not time again after routing. A trial functional hold stage after
+  it, with `repair_timing -hold` once the incremental global route was
+  open, left 2.6 ps (runs/release_1_2_2.rst): the repair there probably
+  times on the global router's wires, not the extracted ones, so the fix
+  has to time on the extracted wires. Sign-off's hold limit is met.
 - No release run of 1.2.2 from a fresh clone has been made; its layout
   run and sign-off ran in the development checkout (runs/release_1_2_2.rst).
 - The routing and repair tails of flow/scripts/eco_clock.tcl and
