@@ -232,10 +232,32 @@ core_clk insertion         330.6 ps                             251.0 ps
 hclk insertion             100.7 ps, spread 2.5 ps              67.2 ps, spread 2.7 ps
 =========================  ===================================  ===================================
 
-At SS the group's members reach 0.6 ps beyond the 10 ps allowance that
-its offset was derived for; the limit of 20 ps holds. The latest
-unscheduled register (``u_dn_shadow_buffer.port_slots_q[18]``) sets the
-port window, 47.3 ps of 50 at FF in sign-off's ``clocks``.
+The same script on the final database of the 1.2.2 layout run, in its
+sign-off at commit 75ff25a (runs/release_1_2_2.rst), with the FF targets
+scaled by 0.706 (194.5 / 275.6 ps):
+
+=========================  ===================================  ===================================
+figure                     SS                                   FF
+=========================  ===================================  ===================================
+unscheduled registers      250.5 to 316.8 ps, mean 275.6 ps     171.8 to 238.8 ps, mean 194.5 ps
+core_clk skew              66.3 ps                              67.0 ps
+core_clk insertion         344.3 ps                             258.4 ps
+``sram_early``             -116.2 ps (-122.2 to -109.9),        -80.3 ps (-88.4 to -68.0),
+                           target -120                          target -84.7
+``decode_early``           -49.4 ps (-51.6 to -47.0),           -34.9 ps (-36.3 to -33.2),
+                           target -50                           target -35.3
+``ingress_early``          -29.7 ps (-41.1 to -16.9),           -18.4 ps (-26.2 to -10.6),
+                           target -30; members -11.1 to +13.1   target -21.2; members -5.0 to +10.6
+                           ps from it                           ps from it
+hclk insertion             100.8 ps, spread 2.6 ps              66.9 ps, spread 2.6 ps
+=========================  ===================================  ===================================
+
+The ``ingress_early`` members reach beyond the 10 ps allowance that the
+offset was derived for, by 0.6 ps at SS in 1.2, and by 1.1 ps at SS and
+0.6 ps at FF in 1.2.2; the limit of 20 ps holds. The latest unscheduled
+register sets the port window in sign-off's ``clocks`` at FF: 47.3 ps of
+50 in 1.2 (``u_dn_shadow_buffer.port_slots_q[18]``) and 46.3 ps in 1.2.2
+(``u_up_shadow_buffer.operand_slots_q[21]``).
 
 Shift mode
 ----------
